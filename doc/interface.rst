@@ -1,0 +1,211 @@
+LIRA interface
+==============
+
+LIRA sits beside the encoder core's pipeline, which feeds it source samples
+and candidate modes and takes residuals and decisions. Every wide port is a
+valid/ready stream on ``clk``: a word moves on a rising edge of ``clk`` when
+valid and ready are both 1. A sender holds valid and the word until the
+transfer, and ready may change at any time. All outputs are driven from
+registers, and all inputs are registered at the boundary. Configuration,
+status and errors are reached through APB on ``pclk``.
+
+Ports
+-----
+
+==================  =====  ======  ================================================
+Port                Dir    Width   Function
+==================  =====  ======  ================================================
+``clk``             in     1       core clock, 891 MHz
+``rst_n``           in     1       core reset, active low, asynchronous
+``src_valid``       in     1       source beat valid
+``src_ready``       out    1       source beat accepted
+``src_data``        in     128    16 samples of one component
+``cand_valid``      in     1       candidate word valid
+``cand_ready``      out    1       candidate word accepted
+``cand_data``       in     64      candidate word of one CU
+``res_valid``       out    1       residual word valid
+``res_ready``       in     1       residual word taken
+``res_data``        out    128     twelve coefficients and a tag
+``dec_valid``       out    1       decision valid
+``dec_ready``       in     1       decision taken
+``dec_data``        out    32      decision of one CU
+``pclk``            in     1       APB clock, 100 MHz
+``presetn``         in     1       APB reset, active low, asynchronous
+``psel``            in     1       APB select
+``penable``         in     1       APB enable
+``pwrite``          in     1       APB write
+``paddr``           in     12      APB byte address
+``pwdata``          in     32      APB write data
+``prdata``          out    32      APB read data
+``pready``          out    1       APB ready
+``pslverr``         out    1       APB error
+``irq``             out    1       interrupt, level, on ``pclk``
+``test_mode``       in     1       scan test mode, 0 in operation
+``scan_en``         in     1       scan shift enable, 0 in operation
+``scan_in``         in     16      scan chain inputs
+``scan_out``        out    16      scan chain outputs
+==================  =====  ======  ================================================
+
+Source beats
+------------
+
+A CTU is sent as exactly 768 beats, whatever part of it lies inside the
+picture: the 64 rows of Y, then of Cb, then of Cr, each row as four beats from
+left to right. Sample i of a beat is ``src_data[8*i+7:8*i]``, at x = 16 *
+(beat mod 4) + i. Rows and columns outside the picture are padding, which is
+accepted and never used. CTUs are sent in the order of their candidates.
+
+LIRA holds two CTUs (ping-pong). ``src_ready`` is 1 while the bank being
+filled has room, and the next bank is free only when every read of the CTU
+that held it is complete, including the residual generator's.
+
+Candidate word
+--------------
+
+One word per CU, in coding order. A CTU's CUs come in z-order, leaving out CUs
+outside the picture.
+
+=========  =======  ========================================================
+Bits       Field    Meaning
+=========  =======  ========================================================
+2:0        count    number of candidates, 1 to ``LANES``
+38:3       modes    six 6-bit candidate modes, slot k in bits 6k + 8 to 6k + 3;
+                    slots from ``count`` up are ignored
+44:39      z_index  z-order index of the CU in its CTU, 0 to 63
+50:45      ctu_x    CTU column, 0 to 59 at 3840 samples
+52:51      command  context command, read on the CU with z-index 0: 0 continue,
+                    1 init, 2 restore from ``entry``, 3 reserved
+58:53      entry    checkpoint entry for a restore
+62:59      avail    CTU availability, read on z-index 0: bit 59 left, 60
+                    above-left, 61 above, 62 above-right
+63         bottom   the CTU lies in the bottom CTU row of the picture
+=========  =======  ========================================================
+
+The CTU availability bits say which neighbouring CTUs are in the same slice
+and already coded. Samples and modes are also unavailable outside the
+picture, which is set by ``PIC_WIDTH`` and ``PIC_HEIGHT``. In the bottom CTU
+row a CTU holds ``PIC_HEIGHT`` mod 64 lines (64 when that is 0), and its last
+CU is the last one inside the picture, z-index 55 at 2160 lines.
+
+Context commands take effect before the CU with z-index 0 is counted.
+Continue takes the set committed by the previous CU. Init takes entry 63,
+which holds the init set built from ``SLICE_QP`` when the block was enabled.
+Restore takes entry ``entry``. After the last CU of every CTU the committed
+set is written to entry ``ctu_x``. A restore of an entry in the CU right after
+that entry was written returns the newly written set. The first CU after
+enable starts from the init set whatever its command.
+
+Residual words
+--------------
+
+Each CU gives 16 residual words, in CU order. The coefficient arrays of the
+winner's TBs are concatenated in coding order (8x8 split: Y, Cb, Cr; 4x4
+split: TU 0 Y, Cb, Cr, then TU 1 and so on), each array in raster order (x
+fastest), and cut into words of twelve.
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+119:0      coefficient j of the word in bits 10j + 9 to 10j, two's complement
+123:120    word index in the CU, 0 to 15
+124        split of the CU, 1 for four 4x4 TUs
+125        last CU of its CTU
+127:126    CU sequence number modulo 4, counted from enable
+=========  ===========================================================
+
+Decision word
+-------------
+
+=========  =======  =====================================================
+Bits       Field    Meaning
+=========  =======  =====================================================
+5:0        mode     winning intra mode
+6          split    1 for four 4x4 TUs
+7          rdpcm    1 when implicit RDPCM applied (modes 10 and 26)
+31:8       cost     the winner's cost in 1/256 bit
+=========  =======  =====================================================
+
+The residual and decision streams are independent: each is in CU order, and
+the k-th decision belongs to the k-th group of 16 residual words. Neither
+waits for the other beyond LIRA's internal buffering (128 residual words and
+4 decisions).
+
+APB registers
+-------------
+
+Registers are 32 bits at word addresses. ``pready`` is 1 in every access
+outside reset, so every transfer takes two ``pclk`` cycles. An access to an
+unlisted address reads 0, writes nothing and returns ``pslverr`` = 1.
+
+=======  ==============  ====  ================================================
+Offset   Name            Type  Fields
+=======  ==============  ====  ================================================
+0x000    ``CTRL``        RW    [0] ENABLE
+0x004    ``SLICE_QP``    RW    [5:0] slice QP, 0 to 51 (larger values count as 51)
+0x008    ``PIC_WIDTH``   RW    [11:0] picture width in samples, a multiple of 8
+0x00C    ``PIC_HEIGHT``  RW    [11:0] picture height in samples, a multiple of 8
+0x010    ``STATUS``      RO    [0] ENABLED, [1] READY (init set built), [2] BUSY
+0x014    ``ERROR``       W1C   [0] COUNT, [1] MODE, [2] ORDER, [3] CONFIG,
+                               [4] COMMAND
+0x018    ``IRQ_ENABLE``  RW    [4:0] one enable per ``ERROR`` bit
+0x01C    ``CU_COUNT``    RO    decisions issued since enable
+0x020    ``SPS_TOOLS``   RO    fixed tool bits (see below)
+0x024    ``ID``          RO    [7:0] 0x4C, [11:8] ``LANES``
+=======  ==============  ====  ================================================
+
+``SLICE_QP``, ``PIC_WIDTH`` and ``PIC_HEIGHT`` are configuration. A write to
+them while ``CTRL.ENABLE`` is 1 is ignored, sets ``ERROR.CONFIG`` and returns
+``pslverr`` = 1. Reset values are ENABLE 0, ``SLICE_QP`` 32, ``PIC_WIDTH``
+3840, ``PIC_HEIGHT`` 2160 and ``IRQ_ENABLE`` 0.
+
+``SPS_TOOLS`` reads 0x0000_005B: bit 0 implicit RDPCM, bit 1 rotation, bit 3
+single significance context, bit 4 persistent Rice adaptation, bit 6 intra
+smoothing disabled; bit 2 (explicit RDPCM), bit 5 (bypass alignment) and bit 7
+(extended precision) are 0.
+
+``irq`` is 1 while any ``ERROR`` bit with its enable set is 1.
+
+Errors
+------
+
+An error is counted and the block goes on in a defined way.
+
+=========  ==========================================  ==========================
+Bit        Cause                                       What the block does
+=========  ==========================================  ==========================
+COUNT      ``count`` is 0 or above ``LANES``            uses 1 or ``LANES``
+MODE       a used mode slot holds a value above 34      uses DC (1) for that slot
+ORDER      ``z_index`` is not the next CU expected      codes the expected CU
+CONFIG     configuration written while enabled          keeps the old value
+COMMAND    command 3                                    continues
+=========  ==========================================  ==========================
+
+Enable and disable
+------------------
+
+When ``CTRL.ENABLE`` rises, the core copies the configuration into its own
+registers, builds the init set into entry 63, and then opens ``src_ready``
+and ``cand_ready``. ``STATUS.READY`` shows that this is done. When ENABLE
+falls, every CTU, CU and word in flight is dropped: both source banks, the
+candidate queue, the counters, the output FIFO and the decision queue are
+cleared, and ``res_valid`` and ``dec_valid`` fall. Checkpoint entries keep
+their contents.
+
+Resets
+------
+
+``rst_n`` resets the core domain alone and ``presetn`` the APB domain alone.
+Each reset is synchronized to its own clock on both edges, and that
+synchronized reset both resets the logic and closes the ports of its domain
+(``src_ready``, ``cand_ready``, ``res_valid``, ``dec_valid``; ``pready``), so
+a port changes only on a clock edge and never accepts a transfer while the
+logic behind it is in reset. Each reset must be held for at least 40 ns (4
+``pclk`` cycles, 36 ``clk`` cycles), and its clock must run.
+
+A core reset alone drops all traffic as a disable does, and the APB registers
+keep their values. When it ends, the core sees ENABLE rise again if it is
+set, and rebuilds the init set. An APB reset alone returns the registers to
+their reset values, so ENABLE falls and the core drops its traffic. The two
+ends of every crossing are reset by either reset: status, error events and
+the count snapshot in flight at a reset are dropped, and neither side reports
+an event that the other did not send.
