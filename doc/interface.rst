@@ -99,9 +99,11 @@ Residual words
 --------------
 
 Each CU gives 16 residual words, in CU order. The coefficient arrays of the
-winner's TBs are concatenated in coding order (8x8 split: Y, Cb, Cr; 4x4
-split: TU 0 Y, Cb, Cr, then TU 1 and so on), each array in raster order (x
-fastest), and cut into words of twelve.
+winner's TBs are concatenated by component, Y, then Cb, then Cr. Within a
+component the 8x8 split has one array and the 4x4 split has four, in z-order.
+Each array is in raster order (x fastest), and the 192 coefficients are cut
+into words of twelve, so a word can hold the end of one component and the
+start of the next.
 
 =========  ===========================================================
 Bits       Field
