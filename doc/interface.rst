@@ -19,7 +19,7 @@ Port                Dir    Width   Function
 ``rst_n``           in     1       core reset, active low, asynchronous
 ``src_valid``       in     1       source beat valid
 ``src_ready``       out    1       source beat accepted
-``src_data``        in     128    16 samples of one component
+``src_data``        in     128     16 samples of one component
 ``cand_valid``      in     1       candidate word valid
 ``cand_ready``      out    1       candidate word accepted
 ``cand_data``       in     64      candidate word of one CU
@@ -93,7 +93,16 @@ which holds the init set built from ``SLICE_QP`` when the block was enabled.
 Restore takes entry ``entry``. After the last CU of every CTU the committed
 set is written to entry ``ctu_x``. A restore of an entry in the CU right after
 that entry was written returns the newly written set. The first CU after
-enable starts from the init set whatever its command.
+enable starts from the init set whatever its command. An entry that has not
+been written since power-up holds an unspecified set.
+
+A restore reloads the contexts and the Rice statistics only. The left-column
+store, the left CTU's modes and the line buffer still hold what LIRA coded
+last, so the prediction of a restored CTU is right only when the CTUs that
+its availability bits mark are the ones last coded at those places: the CTU
+just before it for the left neighbour, and the CTU row just above it for the
+above neighbours. A dirty-region restart elsewhere in a row needs its
+neighbours reloaded, which this version does not do.
 
 Residual words
 --------------
@@ -165,7 +174,9 @@ single significance context, bit 4 persistent Rice adaptation, bit 6 intra
 smoothing disabled; bit 2 (explicit RDPCM), bit 5 (bypass alignment) and bit 7
 (extended precision) are 0.
 
-``irq`` is 1 while any ``ERROR`` bit with its enable set is 1.
+``irq`` is 1 while any ``ERROR`` bit with its enable set is 1. An error that
+arrives in the same ``pclk`` cycle as a write of 1 to clear its bit leaves the
+bit set, so no error is lost.
 
 Errors
 ------

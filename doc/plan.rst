@@ -288,3 +288,555 @@ starting set of the next CU, unless the next CU starts a CTU with an init or
 restore command (see the interface document). The set committed after the
 last CU of a CTU is written to checkpoint entry ``ctu_x``. Entry 63 holds the
 init set, built from ``SLICE_QP`` each time the block is enabled.
+
+Throughput
+----------
+
+A 2160p30 4:4:4 picture holds 3840 x 2160 / 64 = 129,600 CUs, so the stream
+brings 3,888,000 CUs a second and LIRA has 891 / 3.888 = 229 ``clk`` cycles
+for each. We plan for 192 cycles a CU on average over the screen-content
+workload, which leaves 16% for stalls at the encoder core, and for at most 400
+cycles in any CU.
+
+The CU interval is the number of ``clk`` cycles between the ``dec_`` transfers
+of two consecutive CUs, with inputs always valid and outputs always ready.
+The testbench prints two figures.
+
+=====================================  ==========================  =========
+Figure                                 Run                         Limit
+=====================================  ==========================  =========
+``FIGURE cu_interval_mean X``          workload, mean over every   192
+                                       pair of consecutive CUs
+``FIGURE cu_interval_max X``           every run without stalls,   400
+                                       largest interval
+=====================================  ==========================  =========
+
+Worst CU
+~~~~~~~~
+
+A bit counter takes one context-coded bin a cycle and sums the bypass bins
+beside them, so its time is its count of context-coded bins. The worst CU has
+every cbf set, and every TB has its last coefficient at the last scan position
+and no zero coefficient. The table counts the syntax above for that CU.
+
+============================================  ===================  ===================
+Context-coded bins                            4x4 split            8x8 split
+============================================  ===================  ===================
+CU syntax up to ``split_transform_flag``      5                    5
+cbf at depth 0                                2 (Cb, Cr)           3 (Cb, Cr, luma)
+cbf at depth 1, Cb, Cr and luma of each TU    12                   0
+``last_sig_coeff`` prefixes, x and y          3 + 3                5 + 5
+``coded_sub_block_flag``                      0                    2
+``sig_coeff_flag``                            15                   15 + 3 x 16 = 63
+greater1 flags                                8                    4 x 8 = 32
+greater2 flags                                1                    4
+bins of one TB                                30                   111
+TBs in the CU                                 12                   3
+total                                         5 + 14 + 360 = 379   5 + 3 + 333 = 341
+============================================  ===================  ===================
+
+The 400-cycle limit therefore leaves 400 - 379 = 21 cycles for the compare
+chain, the broadcast and the counter restart, and we plan 9.
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+each lane keeps its cheaper split                                  1
+chain compare in lanes 1 and 2                                     1
+final compare in the hub                                           1
+hub register and repeater stage                                    2
+counter restart (MPM flag and index or remainder, first contexts)  4
+total                                                              9
+=================================================================  ======
+
+The worst CU then takes 379 + 9 = 388 cycles, 12 under the limit.
+
+Mean interval
+~~~~~~~~~~~~~
+
+Early stopping ends a CU soon after its cheapest split has finished, because
+every other counter stops as soon as its running cost passes that final cost.
+The front end streams the next CU at 8 samples a cycle for each split, 192
+samples in 24 cycles, into TB buffers that hold a whole CU for each split, so
+the next CU is waiting in the lanes when the broadcast lands. A CU thus takes
+about as long as the counting of its cheapest splits plus 9 cycles. It never
+takes less than the reads of its samples from the source buffer, 24 to 78
+cycles and 43 on average (see below), which set the pace of flat CUs.
+
+The plan's estimate per content class is given below, over an assumed mix
+with noise at its minimum share of 15%. The workload run measures the real
+figure.
+
+=================================  ==============  =====
+Class                              Cycles a CU     Share
+=================================  ==============  =====
+flat fills and gradients           about 45        35%
+text on flat backgrounds           100 to 150      25%
+sharp-edged graphics               100 to 150      25%
+camera-like noise                  about 390       15%
+mix                                about 137
+=================================  ==============  =====
+
+The mix works out as 0.35 x 45 + 0.50 x 125 + 0.15 x 390 = 137 cycles. Noise
+dominates the mean. The other three classes average about 92 cycles, so the
+192-cycle target holds while noise stays under (192 - 92) / (390 - 92), about
+a third of the CUs.
+
+Source-buffer reads
+~~~~~~~~~~~~~~~~~~~
+
+Each source macro holds one component of one bank and has a single port.
+The reference builder has two readers, one that feeds the lanes in CU order
+and one that follows for the residual generator with the decided CUs. Each
+reader takes the components one after the other and issues one read a cycle.
+The two readers run in parallel and alternate only on a macro that both
+want. A row of a CU is 8 samples at a multiple of 8, so it lies within one
+16-sample word, and one component needs these reads.
+
+===============================================================  =========
+Words of one component                                           Reads
+===============================================================  =========
+the 8 rows of the CU                                             8
+the row above, x0 - 1 to x0 + 15, where available                0 to 2
+left column, where x0 - 1 lies in the word to the left           8
+below-left column, where x0 - 1 lies in the word to the left     8
+and the samples are available
+one component                                                    8 to 26
+one CU, three components                                         24 to 78
+===============================================================  =========
+
+The left column lies in the word to the left for the CUs at an even column
+inside the CTU (x0 = 16, 32 or 48). At the CTU's left edge it comes from the
+left-column store, which holds x = 63 of the CTU before, and for a CU in the
+top row of a CTU the row above comes from the line buffer. Over an interior
+CTU a component averages 14.3 reads, so a reader needs about 43 cycles a CU.
+That is the floor for flat CUs, above the front end's 24 cycles. The source
+writer fills the other bank and needs 768 beats a CTU, 12 a CU on average.
+
+Memories
+--------
+
+Every macro sits behind its wrapper (``lira_sram_256x128``,
+``lira_sram_64x256``, ``lira_rf_128x64``). The labels are those of the
+floorplan.
+
+==================  =====================  =====  =========================  =============
+Memory              Macro                  Count  Labels                     Size (um)
+==================  =====================  =====  =========================  =============
+source buffer       fakeram_256x128        6      S0y S0cb S0cr S1y S1cb     16.72 x 84.0
+                                                  S1cr
+line buffer         fakeram_256x128        3      Ly Lcb Lcr                 16.72 x 84.0
+checkpoints         fakeram7_64x256        4      K0 K1 K2 K3                33.25 x 46.8
+output FIFO         fakeregfile_128x64     2      F0 F1                      8.36 x 33.6
+==================  =====================  =====  =========================  =============
+
+The macros take 9 x 1,404.5 + 4 x 1,556.1 + 2 x 280.9 = 19,430 um2.
+
+Address maps
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Memory
+     - Address
+     - Word
+   * - source bank
+     - row x 4 + beat in row, row 0 to 63, beat x / 16
+     - one ``src_`` beat as received, sample i in bits 8i + 7 to 8i
+   * - line buffer
+     - x / 16, 0 to 239 at 3840 samples
+     - 16 samples of row 63 of a CTU, in the same layout
+   * - checkpoint
+     - ``ctu_x`` from 0 to 59, and 63 for the init set
+     - bits 256k + 255 to 256k of the 1,024-bit entry in Kk
+   * - output FIFO
+     - 7-bit write and read pointers, shared by F0 and F1
+     - one residual word, bits 63:0 in F0 and 127:64 in F1
+
+A CTU component is 64 rows of four beats, 256 words, so the source writer
+only counts beats. Beat k of a CTU goes to component k / 256 at address k mod
+256.
+
+Each component's line buffer is written with row 63 of a CTU after the
+residual generator's reader has read the CTU's last CU, and before the bank is
+released. CTUs in the bottom row are not copied. The copy replaces word 4n + 3
+under CTU n, and with it the sample at x = 64n + 63 that CTU n + 1 still needs
+as its above-left reference. The copy therefore saves that one sample per
+component in a register first and rewrites that word last.
+
+The context set takes bits 452 to 0 of a checkpoint entry and the rest is
+zero (see Context set). K0 and K1 hold the set, and K2 and K3 hold only zeros,
+so their data inputs are tied low and their outputs are left open. A
+checkpoint is written once per CTU and read once per init or restore command.
+Entries 60 to 62 are never written.
+
+The output FIFO holds 128 words, eight CUs of 16. F0 and F1 stand side by
+side and share their addresses and enables, so a word is written and read in
+one cycle.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==============  =========  ========  ====================================
+Clock       Pin             func       shift     Domain
+==========  ==============  =========  ========  ====================================
+``clk``     south edge      1.122 ns   10 ns     everything but the APB registers
+``pclk``    west edge       10 ns      10 ns     APB registers and their synchronizers
+==========  ==============  =========  ========  ====================================
+
+The two clocks are asynchronous. In ``func`` both ``test_mode`` and
+``scan_en`` are 0. In ``shift`` both are 1 and both clocks run at 100 MHz.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each passes a
+reset synchronizer (``lira_reset_sync``) in its own domain that synchronizes
+both edges with two stages, so the logic and the ports enter and leave reset
+on a clock edge. The synchronized reset clears the domain's registers
+synchronously and closes its ports: ``src_ready``, ``cand_ready``,
+``res_valid`` and ``dec_valid`` on ``clk``, and ``pready`` on ``pclk``.
+
+Every crossing has both its ends reset by either reset. Each reset is
+therefore also synchronized into the other domain, and the minimum length
+follows from the slower clock. ``rst_n`` must reach the ``pclk`` ends through
+two ``pclk`` stages, which takes up to three ``pclk`` edges (30 ns) with an
+unknown phase. We ask for 4 ``pclk`` cycles, 40 ns, which gives one cycle of
+margin. In ``clk`` cycles that is 40 / 1.122 = 36 cycles, far more than the
+two-stage synchronizer and the synchronous clear of the core pipelines need.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``CTRL.ENABLE``
+     - to ``clk``
+     - two-stage level synchronizer
+   * - ``SLICE_QP``, ``PIC_WIDTH``, ``PIC_HEIGHT``
+     - to ``clk``
+     - quasi-static, copied into ``clk`` registers when the synchronized
+       ENABLE rises, and written only while ENABLE is 0
+   * - ``STATUS`` bits
+     - to ``pclk``
+     - two-stage level synchronizer for each bit
+   * - five error events
+     - to ``pclk``
+     - toggle synchronizer for each event
+   * - ``CU_COUNT``
+     - to ``pclk``
+     - snapshot by request and acknowledge, requested from the ``pclk`` side
+   * - ``rst_n``, ``presetn``
+     - each to the other
+     - reset synchronizer, so that either reset clears both ends
+
+Because the core works only on its copy of the configuration, an APB reset
+cannot change the picture size or QP under a running core. A falling ENABLE,
+``presetn`` or ``rst_n`` drops all core traffic, and events and snapshots in
+flight at a reset are dropped.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Full scan has 16 chains, 15 on ``clk`` and one on ``pclk``. No chain crosses
+between the domains, and no chain ends on the first stage of a synchronizer,
+so no scan output is driven from a stage that can go metastable. ``scan_en``
+drives the test enable of every clock gate, and ``test_mode`` bypasses the
+reset synchronizers so that the reset pins control the flops directly during
+test.
+
+Clock gates (``lira_clock_gate`` around the ASAP7 ICG) gate each lane, each TB
+buffer bank and the hub registers. A gate is open while its domain's reset is
+asserted, so the synchronous reset reaches the gated registers.
+
+Size
+----
+
+``LANES`` is the only sizing parameter. Flops dominate the area, so we count
+them. The TB buffers hold a whole CU for each split, 192 coefficients, which
+makes them the largest item in a lane. They keep 9-bit magnitudes only,
+because a sign costs one bypass bin whatever its value.
+
+===========================================================  ============
+Storage in each lane                                         Flops
+===========================================================  ============
+two context sets, one for each bit counter, 2 x 453          906
+TB buffers, a whole CU for each split, 2 x 192 x 9           3,456
+predictor, residual and counter pipelines                    about 600
+lane total                                                   about 4,960
+===========================================================  ============
+
+===========================================================  ============
+Shared storage                                               Flops
+===========================================================  ============
+two chain stages, the hub's winner and one repeater stage,   about 1,950
+each about 490 bits (set, cost, slot, split, mode)
+reference arrays of one CU, three components                 about 2,350
+left-column store, 64 rows x 3 components x 8 bits           1,536
+port registers with their skid registers                     about 710
+residual generator                                           about 1,200
+sequencer (candidate queue, MPM mode map, bank state)        about 600
+decision queue, APB registers and crossings                  about 400
+shared total                                                 about 8,700
+===========================================================  ============
+
+=====  ========  ============================
+LANES  Flops     Flop area (SDFHx1, 0.36 um2)
+=====  ========  ============================
+3      23,600    8,600 um2
+4      28,550    10,400 um2
+5      33,500    12,200 um2
+6      38,500    14,000 um2
+=====  ========  ============================
+
+At 4 lanes the flops alone take about 10,400 um2, nearly all of the 11,000 um2
+that the floorplan below assumes for the cells, and the count suggests that 3
+lanes will come nearer 50,000 cells. ``LANES`` is set after the first
+synthesis to the value whose cell count comes nearest 50,000. The chosen value
+and the synthesized cell count are recorded in the run table in ``runs/``.
+
+Floorplan
+---------
+
+The outline follows from the area at 52% utilization, counted as cells and
+macros over the core, and an aspect ratio of 1.8:1. Until the first synthesis
+the cell area is the plan's estimate.
+
+=========================================  ==================
+Item                                       Plan's estimate
+=========================================  ==================
+cell area                                  about 11,000 um2
+macro area                                 19,430 um2
+core area, 30,430 / 0.52                   58,520 um2
+width, sqrt(58,520 x 1.8)                  325 um
+height, 58,520 / 325                       180 um
+=========================================  ==================
+
+The floorplan script computes the outline from the synthesized area. Each
+1,000 um2 of cells adds about 1,900 um2 of core, 5 um to the width and 3 um
+to the height.
+
+Macro row
+~~~~~~~~~
+
+The macros stand along the north edge, away from the crowded south edge, in
+the order line buffer, source bank 0, source bank 1, then the checkpoints.
+Every SRAM pin is on M4 at the macro's west edge, and the macros block M1 to
+M4. Pairs of macros therefore face each other, one of them mirrored, across a
+channel that carries the pins of both. The channels hold no cells and are
+covered by placement blockages.
+
+A channel is sized from the signals that leave it at its south end on the
+vertical layers M3, M5 and M7. Their pitches of 36, 48 and 64 nm give 64
+tracks a micron, and we allow 70% of them, 45 signals a micron.
+
+=========================================  =======  =========
+Channel                                    Signals  Width
+=========================================  =======  =========
+facing pair of 256x128 (267 pins each)     534      12 um
+single 256x128                             267      6 um
+checkpoint stack (K0, 197 bits of K1,      about    21 um
+control of K2 and K3)                      940
+output FIFO pair (210 pins each)           420      10 um
+=========================================  =======  =========
+
+Escapes that do not fit continue over the macros on M5 to M7. The nine
+256x128 macros form four facing pairs and a single macro, S1cr, whose
+channel lies against the back of S1cb. They take 9 x 16.72 + 4 x 12 + 6 = 204
+um, about 210 um with the halos. The checkpoints form a 2 x 2 stack
+at the north-east corner, 2 x 33.25 + 21 = 88 um wide and 93.6 um tall. K0 and
+K1, which hold the set, form the lower pair nearer the hub. The row takes
+about 298 um of the 325 um edge. If the synthesized area gives a core narrower
+than about 305 um (cells under about 7,500 um2), the checkpoint stack moves to
+the west edge.
+
+The lanes fill the band between the macros and the port registers, with the
+hub at the centre so that the winner's set travels at most half the width.
+The reference builder, sequencer and residual generator sit under the source
+banks. The output FIFO's F0 and F1 face each other just north of the ``res_``
+port registers.
+
+::
+
+                    north edge, 325 um (plan's estimate, not to scale)
+   +-----------------------------------------------------------------------------+
+   | Ly> <Lcb  Lcr> <S0y  S0cb> <S0cr  S1y> <S1cb <S1cr          K2>  <K3        |
+   |      84 um tall, channels between > and <                   K0>  <K1        |
+   |     reference builder       sequencer       residual generator              |
+   | APB                                                                         |
+   |       lane 0        lane 1         hub         lane 2        lane 3         |
+   | test                                             F0> <F1                    |
+   |  src_ registers   cand_ registers   clk   res_ registers   dec_ registers   |
+   +-----------------------------------------------------------------------------+
+      src_ ..........  cand_ .........  clk rst_n  res_ ...........  dec_ .....
+                        south edge, where the encoder core abuts
+
+The marks ">" and "<" show the pin edge of each macro.
+
+Pins
+~~~~
+
+All four wide interfaces sit on the south edge in the encoder core's bus
+order, and APB and the test pins on the west edge. Each list below runs in
+order along its edge, with every bus from bit 0 upward, and the pins are
+spread evenly along the edge. The south edge carries 362 pins, about one every
+0.9 um, and ``clk`` lands near its centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Pins in order
+   * - south, west to east
+     - ``src_valid``, ``src_ready``, ``src_data[0]`` to ``src_data[127]``,
+       ``cand_valid``, ``cand_ready``, ``cand_data[0]`` to ``cand_data[63]``,
+       ``clk``, ``rst_n``, ``res_valid``, ``res_ready``, ``res_data[0]`` to
+       ``res_data[127]``, ``dec_valid``, ``dec_ready``, ``dec_data[0]`` to
+       ``dec_data[31]``
+   * - west, north to south
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[0]``
+       to ``paddr[11]``, ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to
+       ``prdata[31]``, ``pready``, ``pslverr``, ``irq``, ``test_mode``,
+       ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]``
+
+Power grid and IR
+-----------------
+
+==========  ============  =================================================
+Layer       Direction     Use
+==========  ============  =================================================
+M1, M2      along rows    VDD and VSS rails of every cell row
+M5          vertical      straps from the rails up, and a macro grid over
+                          each SRAM tied to its M4 supply pins
+M6          horizontal    straps
+M8          horizontal    straps, denser over the macro row
+M9          vertical      straps, a VDD and a VSS strap every 30 um, which
+                          carry the feed points
+==========  ============  =================================================
+
+Signals route on M1 to M7, so the M5 and M6 straps take a share of those
+layers, and M8 and M9 carry power only.
+
+IR drop is judged at 2.5% of the supply on each rail, 17.5 mV on VDD and on
+VSS at the typical corner's 0.7 V. The supply is fed at points on the M9
+straps on a 30 um grid, the pitch at which the encoder core's grid must land
+on the block, and the analysis feeds it only there, not at every pin. In a
+hierarchy the limit is shared between the levels, because their drops add. The
+2.5% is this block's share, counted from its feed points, and the drop of the
+encoder core's grid above must fit within the core's share.
+
+=================================  ============================
+Load                               Power
+=================================  ============================
+9 x fakeram_256x128 at 6 mW        54 mW
+4 x fakeram7_64x256 at 3 mW        12 mW
+2 x fakeregfile_128x64 at 2 mW     4 mW
+SRAMs together                     70 mW
+logic (plan's estimate)            40 mW
+total                              110 mW, 157 mA a rail
+=================================  ============================
+
+The 256x128 row draws 54 mW over 12,640 um2, about 4.3 W/mm2, against about
+1 W/mm2 for the logic. A 30 um grid gives 11 x 6 = 66 feed points a rail, and
+a point over the macro row serves 900 um2, about 3.9 mW or 5.5 mA. Drops
+scaled from measured ASAP7 grids gave 3.5% to 7% with feeds 50 um apart. For
+a spread load the drop goes with the square of the feed pitch, so 30 um gives
+0.36 times that, 1.3% to 2.5%. The upper end sits at the limit, which is why
+M8 and M9 are denser over the macro row. These figures are the plan's
+estimate until the sign-off IR run.
+
+Clock plan
+----------
+
+One tree carries ``clk`` from its pin near the centre of the south edge to
+every register and to the clock pins of all 15 macros. The SRAM clock pins
+hang on the register tree rather than on a macro tree of their own, and are
+balanced to arrive 30 to 40 ps before the registers that launch into them.
+
+The reason is hold at the SRAM inputs. The typical-only SRAM view asks for
+50 ps of hold, and with the 8 ps hold uncertainty an input path needs 58 ps
+when the clocks are aligned. An SRAM clock 30 ps late would raise that to 88
+ps, about eight hold buffers on each of the 2,586 SRAM inputs, 1,200 um2 or
+11% of the cell area. Arriving 35 ps early lowers it to about 23 ps, which the
+launching flop's clock-to-output and one or two buffers cover, about 300 um2.
+The early clock also gives the SRAM read paths, which fan out to every lane,
+the same 30 to 40 ps of extra time. These hold figures rest on the
+typical-only SRAM views and are estimates.
+
+``pclk`` has a small tree of its own at the west edge.
+
+=====================================  ==============================
+Target                                 Value
+=====================================  ==============================
+skew over flops and SRAM clock pins    80 ps
+insertion delay                        at most 350 ps
+SRAM clock pins                        30 to 40 ps before their
+                                       launching registers
+base flavour                           LVT
+SLVT                                   at most 25% of cells
+hold buffers                           under 10% of cell area
+=====================================  ==============================
+
+The project's clock-arrival report measures these targets for each macro and
+the register banks around it: the arrival at each SRAM clock pin against its
+launching and capturing registers, the skew, the insertion delay and the
+share of hold buffers.
+
+Timing budgets
+--------------
+
+The limits give each interface a delay budget outside the block, which holds
+for all its ports in both directions. Budgets count from the mean clock
+arrival at the registers, and every minimum delay is 0.
+
+==================  =====  =========  ==========  ======
+Ports               Mode   Input max  Output max  Load
+==================  =====  =========  ==========  ======
+``src_``            func   505 ps     505 ps      4 fF
+``cand_``           func   450 ps     450 ps      4 fF
+``res_``            func   560 ps     560 ps      4 fF
+``dec_``            func   450 ps     450 ps      4 fF
+APB and ``irq``     func   5 ns       5 ns        10 fF
+every port          shift  5 ns       5 ns        10 fF
+==================  =====  =========  ==========  ======
+
+Every input is driven by a BUFx2_ASAP7_75t_R.
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes.
+Derates are 5% early and late on cells and nets, and 10% on the SRAM
+instances, whose views are typical only. All ports are registered at the
+boundary, so the inside of each budget holds only a buffer, a short wire and
+the port register.
+
+====================  ==============================  =========
+Ports                 Inside the block                Time
+====================  ==============================  =========
+``src_``              1,122 - 505 - 30                587 ps
+``cand_``, ``dec_``   1,122 - 450 - 30                642 ps
+``res_``              1,122 - 560 - 30                532 ps
+APB, shift mode       10,000 - 5,000 - 30             4,970 ps
+====================  ==============================  =========
+
+With a minimum delay of 0, an input register needs its clock no later than
+the mean, so the port registers are balanced at or just before the mean
+arrival.
+
+The SRAM figures are estimates from the typical-only views with the 10%
+derate. A read gives data 218 ps after the SRAM clock, 240 ps derated, and
+setup and hold are 50 ps, 55 ps derated. A read that fans out to the lanes
+then has 1,122 + 35 - 240 - 30, about 890 ps, for wire, buffers and the
+capturing flop's setup. A path into an SRAM loses the 35 ps instead and keeps
+1,122 - 35 - 55 - 30, about 1,000 ps.
+
+Crossings between ``clk`` and ``pclk`` are bounded by a maximum delay of
+1.1 ns that ignores clock latency, with no hold check, and so are the reset
+pins into their synchronizers. LIRA is one flat level, so timing across a
+hierarchy has nothing to check here.

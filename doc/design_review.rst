@@ -1,0 +1,224 @@
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and its budgets for area, pins, timing, clocks and power. Each fault
+below was shown with a failing case, and the plan was changed to fix it. Later
+changes to the architecture were checked in the same way.
+
+Severity is high where the case breaks a requirement or corrupts the output,
+and medium where it needs an unlikely timing or a margin that the plan could
+not show. The last column names the test or run that covers the case, not its
+result.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The compare waited for the slowest counter. A colour ramp that mode 26
+       predicts exactly costs 11 bins, but with mode 10 also offered that lane
+       counts 367 bins, so the CU takes 377 cycles and a workload rich in
+       gradients misses the 192-cycle mean.
+     - high
+     - A counter stops once its running cost is strictly greater than the
+       least final cost of a finished counter, which keeps the tie rule. The
+       expected mean of each content class is stated.
+     - workload run (``cu_interval_mean``), review run (gradient with modes
+       26 and 10, equal-cost tie)
+   * - R2
+     - A noise CU raises StatCoeff from 0 to 4, but the binarizer formed the
+       next CU's Rice lengths with 0, so a remaining level of 0 was counted as
+       one bin instead of two. The two splits' StatCoeff also differ within a
+       CU.
+     - high
+     - The binarizer passes each coefficient's base level and remaining value,
+       and each counter derives cRiceParam from its own StatCoeff after the
+       broadcast.
+     - review run (noise CU followed by a low-level CU, both splits), noise
+       run
+   * - R3
+     - The left neighbour of CU 1 is CU 0, whose winner is still unknown when
+       CU 1's bins are formed, so whether mode 26 is an MPM, and with it the
+       flag, its context update and four bypass bins, cannot be settled in the
+       binarizer.
+     - high
+     - The winner's mode travels with the broadcast, and each counter derives
+       the MPM flag and the index or remainder during its restart.
+     - review run (CU pairs whose left or above winner equals or differs from
+       the candidate)
+   * - R4
+     - Two availability bits cannot describe a slice that starts in mid-row.
+       CTU (x - 1, y + 1) then has its above neighbour unavailable but its
+       above-right available, and CTU (x, y + 1) the reverse for above-left.
+       At CTU 59 the above-right samples lie beyond x = 3839.
+     - high
+     - Four CTU availability bits (left, above-left, above, above-right),
+       picture width and height registers, and samples outside the picture
+       are unavailable.
+     - edges run (slice starting at CTU (58, 33), CTU 59 at the right edge)
+   * - R5
+     - In the 48-line bottom CTU row, CUs 40 to 47 and 56 to 63 do not exist.
+       The sequencer waited for CU 63 before handing over the bank and writing
+       the checkpoint, so the source fill stalled at every picture end, and
+       below-left samples at y = 2160 were taken as available.
+     - high
+     - A bottom-row flag in the candidate word and a picture height register.
+       The CTU ends at z-index 55, and samples below the picture are
+       unavailable.
+     - edges run (48-line bottom row, last CU at z-index 55)
+   * - R6
+     - Units behind closed clock gates saw no clock edge during reset, so
+       their state machines and done flags stayed unknown and ``dec_valid``
+       went X after reset.
+     - high
+     - A clock gate is open while its domain's reset is asserted.
+     - four-state simulation with idle lanes, resets run (core reset alone
+       with two candidates)
+   * - R7
+     - After an odd number of error events, ``rst_n`` alone cleared the core
+       side of a toggle crossing while the APB side kept its copy, so the APB
+       side saw a phantom event and raised ``irq``. The count snapshot failed
+       in the same way after ``presetn`` alone.
+     - high
+     - Both ends of every crossing are reset by either reset, each
+       synchronized into the other domain. Each reset lasts at least 4
+       ``pclk`` cycles, and events in flight are dropped.
+     - resets run (each reset alone at 40 ns), cdc run (each reset in each
+       cycle of a crossing transfer)
+   * - R8
+     - ``rst_n`` falls just after an edge at which ``src_valid`` and
+       ``src_ready`` are both 1. The registered ready stays high until the
+       next edge, so the encoder core retires a beat that the resetting writer
+       drops. ``cand_`` and an APB write fail in the same way.
+     - medium
+     - The ports close while their logic is in reset. The first fix gated
+       them with the raw reset, and case L4 below replaced that with the
+       synchronized reset.
+     - resets run (reset asserted within a transfer cycle on every port)
+   * - R9
+     - The plan clocked the SRAMs about 30 ps after their launching
+       registers. A late capture clock raises the hold need from 58 ps to 88
+       ps, about eight buffers on each of 2,586 SRAM inputs, which exceeds the
+       10% share of hold buffers.
+     - high
+     - SRAM clock pins arrive 30 to 40 ps before their launching registers,
+       inside the 80 ps skew.
+     - clock-arrival report (per macro, with the hold-buffer share)
+   * - R10
+     - The plan's own estimate of 12,000 cells a lane plus 12,000 gives
+       60,000 cells, so its sizing rule would pick 3 lanes. Lane storage was
+       not counted, and the flops alone could exceed the area behind the
+       planned outline.
+     - high
+     - A flop budget per lane and shared, and an outline derived from the
+       counted area at 52% utilization.
+     - first synthesis, with its cell and flop counts in ``runs/``
+   * - R11
+     - Eight working context sets converged on the central hub, about 5,000
+       wires across the cut beside it against about 7,000 horizontal tracks.
+     - high
+     - Each lane picks its cheaper split first, and the compare chains lane 0
+       into lane 1 and lane 3 into lane 2 before the hub, so no cut carries
+       more than two sets.
+     - global route congestion map
+   * - R12
+     - The 256x128 row draws 54 mW over 12,640 um2, 4.3 W/mm2. Scaled from
+       measured ASAP7 grids, feeds 50 um apart give a drop of 3.5% to 7%.
+     - medium
+     - Dense M8 and M9 straps over the macro row, and the supply fed at
+       points on a 30 um grid on M9, which the integration notes ask of the
+       encoder core.
+     - signoff IR run with the stated feed points
+   * - R13
+     - Nine 256x128 and four 64x256 macros take 217 um of a 314 um north
+       edge. The remaining 97 um must hold the channels for 534 pin escapes
+       of each facing pair and over 2,000 at the checkpoint stack, and the
+       plan had sized none of them.
+     - medium
+     - Channels sized from the pin counts, at least 12 um for a facing pair,
+       escapes over the macros on M5 to M7, the checkpoints on the west edge
+       if the row does not fit, and the outline derived from the counted area.
+     - global route congestion map at the floorplan stage
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The encoder core codes CTUs 5 to 20 of a row, then restores entry 5
+       to code CTU 6 again. The contexts and StatCoeff are right, but the
+       left-column store and the left modes hold CTU 20's right column and
+       the line buffer holds what was written last, so CTU 6 is predicted
+       from the wrong neighbours.
+     - high
+     - Open. The specification states the limit. A restore reloads the
+       contexts and StatCoeff only, and the left-column store, the left modes
+       and the line buffer hold what was coded last. The planned fix reloads
+       the neighbours over ``src_`` before a restarted CTU.
+     - commands run, for restores within the stated limit; no run covers the
+       reload yet
+   * - L2
+     - Lanes were fed in lockstep, and each split buffered only the TB being
+       counted and one waiting. The front end could load no more than the
+       first TB of the next CU, and it stalled on whichever lane was slowest
+       to free a buffer, so the rest of the next CU streamed only after the
+       broadcast and early stopping gained little.
+     - high
+     - Each split of each lane buffers a whole CU, 192 coefficients, so the
+       front end runs a CU ahead and never waits for one slow lane.
+     - workload run (``cu_interval_mean``)
+   * - L3
+     - ``presetn`` alone returns ``SLICE_QP``, ``PIC_WIDTH`` and
+       ``PIC_HEIGHT`` to their reset values. The core read these registers
+       directly, so the picture size changed under a running core in the
+       middle of a CTU.
+     - high
+     - The configuration is copied into ``clk`` registers when ENABLE rises.
+       A falling ENABLE, ``presetn`` or ``rst_n`` drops all core traffic.
+     - resets run
+   * - L4
+     - Gating ``src_ready``, ``cand_ready``, ``res_valid``, ``dec_valid`` and
+       ``pready`` with the raw reset, as R8 first did, makes them fall between
+       clock edges. The encoder core can then see a ready or valid change
+       inside its setup window and retire a word in some of its flops only.
+     - medium
+     - Both edges of each reset are synchronized to its own clock, and that
+       registered reset closes the ports and resets the logic. This replaces
+       the gating of R8, whose case stays covered.
+     - resets run
+   * - L5
+     - ``res_ready`` is held low across a CTU boundary. The reference builder
+       moves on to the next CTU and the bank is handed to the source writer,
+       while the residual generator still has to read the last CUs of the old
+       CTU from it, so their residual words come from the next CTU's samples.
+     - high
+     - A bank is released only after the residual generator's last read of
+       its CTU.
+     - stalls run, seed 2 (``res_ready`` low across a CTU boundary)
+   * - L6
+     - A bottom-row CTU of a 2160-line picture holds 48 lines. Nothing said
+       whether the encoder core sends 48 or 64 rows a component, and a core
+       that sends 576 beats shifts every later CTU by 192 beats in the source
+       buffer.
+     - high
+     - Every CTU is exactly 768 beats, and the rows outside the picture are
+       padding.
+     - edges run
