@@ -81,8 +81,13 @@ Bits       Field    Meaning
 63         bottom   the CTU lies in the bottom CTU row of the picture
 =========  =======  ========================================================
 
+The fields ``ctu_x``, ``command``, ``entry``, ``avail`` and ``bottom`` are
+taken from the word of the CTU's first CU and hold for the whole CTU. The
+encoder core keeps ``ctu_x`` below 60, because entries 60 to 63 are not CTU
+checkpoints and a save to entry 63 would overwrite the init set.
+
 The CTU availability bits say which neighbouring CTUs are in the same slice
-and already coded. Samples and modes are also unavailable outside the
+and already coded. A bit for a CTU outside the picture is ignored. Samples and modes are also unavailable outside the
 picture, which is set by ``PIC_WIDTH`` and ``PIC_HEIGHT``. In the bottom CTU
 row a CTU holds ``PIC_HEIGHT`` mod 64 lines (64 when that is 0), and its last
 CU is the last one inside the picture, z-index 55 at 2160 lines.
@@ -183,15 +188,17 @@ Errors
 
 An error is counted and the block goes on in a defined way.
 
-=========  ==========================================  ==========================
+=========  ==========================================  ================================
 Bit        Cause                                       What the block does
-=========  ==========================================  ==========================
-COUNT      ``count`` is 0 or above ``LANES``            uses 1 or ``LANES``
-MODE       a used mode slot holds a value above 34      uses DC (1) for that slot
-ORDER      ``z_index`` is not the next CU expected      codes the expected CU
-CONFIG     configuration written while enabled          keeps the old value
-COMMAND    command 3                                    continues
-=========  ==========================================  ==========================
+=========  ==========================================  ================================
+COUNT      ``count`` is 0 or above ``LANES``           uses 1 or ``LANES``
+MODE       a used mode slot holds a value above 34     uses DC (1) for that slot
+ORDER      ``z_index`` is not the next CU expected     codes the expected CU and
+                                                       expects the one after it
+CONFIG     configuration written while enabled         keeps the old value
+COMMAND    command 3                                   continues; the first CU after
+                                                       enable still takes the init set
+=========  ==========================================  ================================
 
 Enable and disable
 ------------------

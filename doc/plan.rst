@@ -168,12 +168,14 @@ and are not stored. Both are part of the context set and carry from CU to CU
 with it. ``StatCoeff`` is held in 6 bits: with 8-bit samples a remaining value
 is at most 509, so the increase stops at 32.
 
-At the start of each sub-block, cRiceParam = min(StatCoeff[sbType] / 4, 4).
+At the start of each sub-block, cRiceParam = StatCoeff[sbType] / 4.
 For the first ``coeff_abs_level_remaining`` of a sub-block with value v:
 StatCoeff increases by 1 when v >= (3 << (StatCoeff / 4)), and decreases by 1
 when 2 * v < (1 << (StatCoeff / 4)) and StatCoeff > 0. After each
 ``coeff_abs_level_remaining`` with level L (base level plus v), cRiceParam
-becomes min(cRiceParam + 1, 4) when L > 3 * (1 << cRiceParam).
+becomes cRiceParam + 1 when L > 3 * (1 << cRiceParam). With persistent Rice
+adaptation on, the standard sets no ceiling of 4 here. With 8-bit samples
+cRiceParam still stays at 8 or below, so 4 bits hold it.
 
 The length of ``coeff_abs_level_remaining`` v with Rice parameter k is
 (v >> k) + 1 + k when v < (4 << k). Otherwise it is 4 plus the length of the
