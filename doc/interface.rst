@@ -144,14 +144,16 @@ Bits       Field    Meaning
 The residual and decision streams are independent: each is in CU order, and
 the k-th decision belongs to the k-th group of 16 residual words. Neither
 waits for the other beyond LIRA's internal buffering (128 residual words and
-4 decisions).
+4 decisions; the output FIFO holds 131 words with its output registers).
 
 APB registers
 -------------
 
 Registers are 32 bits at word addresses. ``pready`` is 1 in every access
-outside reset, so every transfer takes two ``pclk`` cycles. An access to an
-unlisted address reads 0, writes nothing and returns ``pslverr`` = 1.
+outside reset, so every transfer takes two ``pclk`` cycles. All 12 address
+bits are decoded. An access to any other address, unaligned ones included,
+reads 0, writes nothing and returns ``pslverr`` = 1. Writes to the read-only
+registers are ignored without an error.
 
 =======  ==============  ====  ================================================
 Offset   Name            Type  Fields
@@ -169,7 +171,9 @@ Offset   Name            Type  Fields
 0x024    ``ID``          RO    [7:0] 0x4C, [11:8] ``LANES``
 =======  ==============  ====  ================================================
 
-``SLICE_QP``, ``PIC_WIDTH`` and ``PIC_HEIGHT`` are configuration. A write to
+``SLICE_QP``, ``PIC_WIDTH`` and ``PIC_HEIGHT`` are configuration. They read
+back as written. The core uses ``SLICE_QP`` up to 51, and the picture size
+must be a non-zero multiple of 8, at most 3840 by 4095. A write to
 them while ``CTRL.ENABLE`` is 1 is ignored, sets ``ERROR.CONFIG`` and returns
 ``pslverr`` = 1. Reset values are ENABLE 0, ``SLICE_QP`` 32, ``PIC_WIDTH``
 3840, ``PIC_HEIGHT`` 2160 and ``IRQ_ENABLE`` 0.
@@ -178,6 +182,10 @@ them while ``CTRL.ENABLE`` is 1 is ignored, sets ``ERROR.CONFIG`` and returns
 single significance context, bit 4 persistent Rice adaptation, bit 6 intra
 smoothing disabled; bit 2 (explicit RDPCM), bit 5 (bypass alignment) and bit 7
 (extended precision) are 0.
+
+The status seen on APB lags the core: ``STATUS`` by at most 3 ``pclk``
+cycles, ``CU_COUNT`` by at most 10, and an error reaches ``ERROR`` within 5.
+A write to ``CTRL`` reaches the core within 3 ``clk`` cycles.
 
 ``irq`` is 1 while any ``ERROR`` bit with its enable set is 1. An error that
 arrives in the same ``pclk`` cycle as a write of 1 to clear its bit leaves the
@@ -228,4 +236,5 @@ set, and rebuilds the init set. An APB reset alone returns the registers to
 their reset values, so ENABLE falls and the core drops its traffic. The two
 ends of every crossing are reset by either reset: status, error events and
 the count snapshot in flight at a reset are dropped, and neither side reports
-an event that the other did not send.
+an event that the other did not send. After a core reset alone, ``STATUS``
+and ``CU_COUNT`` read 0 until the core reports again.
