@@ -87,6 +87,17 @@ this order. A name in brackets is a context index of the context set below.
    [``CTX_CBF_CHROMA1``], ``cbf_luma`` [``CTX_CBF_LUMA1``], then the residual
    of Y, Cb and Cr of TU k, each only when its cbf is 1.
 
+This is the bitstream order. A counter may take the bins in another order as
+long as every context sees its own bins in this order, since a bin's cost
+depends only on the state of its own context. Luma and chroma use disjoint
+contexts and separate StatCoeff values. A counter therefore takes each TB as
+soon as it is written: the header bins, the luma bins TU by TU, the chroma
+residuals in bitstream order, and last the cbf flags of Cb and Cr, which need
+every chroma block. ``prev_intra_luma_pred_flag`` is taken last of the header,
+because it waits for the previous winner's mode. The cost and the final
+context set are the same as in bitstream order, and a counter starts on the
+luma blocks of the next CU while its chroma blocks are still being written.
+
 The MPM list follows clause 8.4.2. The left neighbour mode A is that of the CU
 at (x - 1, y), and the above mode B that of the CU at (x, y - 1). A neighbour
 that is outside the picture, in an unavailable CTU or not yet coded gives DC
