@@ -166,7 +166,7 @@ Offset   Name            Type  Fields
 0x014    ``ERROR``       W1C   [0] COUNT, [1] MODE, [2] ORDER, [3] CONFIG,
                                [4] COMMAND
 0x018    ``IRQ_ENABLE``  RW    [4:0] one enable per ``ERROR`` bit
-0x01C    ``CU_COUNT``    RO    decisions issued since enable
+0x01C    ``CU_COUNT``    RO    decisions issued since the last enable
 0x020    ``SPS_TOOLS``   RO    fixed tool bits (see below)
 0x024    ``ID``          RO    [7:0] 0x4C, [11:8] ``LANES``
 =======  ==============  ====  ================================================
@@ -186,6 +186,10 @@ smoothing disabled; bit 2 (explicit RDPCM), bit 5 (bypass alignment) and bit 7
 The status seen on APB lags the core: ``STATUS`` by at most 3 ``pclk``
 cycles, ``CU_COUNT`` by at most 10, and an error reaches ``ERROR`` within 5.
 A write to ``CTRL`` reaches the core within 3 ``clk`` cycles.
+
+``STATUS.BUSY`` is 1 while a source beat, candidate word, CU, residual word
+or decision is held inside the block. ``CU_COUNT`` keeps its value after
+ENABLE falls and restarts from 0 at the next enable.
 
 ``irq`` is 1 while any ``ERROR`` bit with its enable set is 1. An error that
 arrives in the same ``pclk`` cycle as a write of 1 to clear its bit leaves the
@@ -227,7 +231,10 @@ Each reset is synchronized to its own clock on both edges, and that
 synchronized reset both resets the logic and closes the ports of its domain
 (``src_ready``, ``cand_ready``, ``res_valid``, ``dec_valid``; ``pready``), so
 a port changes only on a clock edge and never accepts a transfer while the
-logic behind it is in reset. Each reset must be held for at least 40 ns (4
+logic behind it is in reset. The synchronizer has two stages: the logic and
+the ports enter reset at the second rising edge of their clock after the
+reset input falls, and leave it at the second rising edge after it rises.
+Transfers at the edges before that complete normally. Each reset must be held for at least 40 ns (4
 ``pclk`` cycles, 36 ``clk`` cycles), and its clock must run.
 
 A core reset alone drops all traffic as a disable does, and the APB registers
