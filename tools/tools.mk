@@ -1,0 +1,19 @@
+# Tool commands of the flow. The Makefile and the flow scripts name only
+# these variables.
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLATFORM_DIR
+
+# synthesis (gatesyn)
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# floorplan to placement (laypnr, taking OpenROAD's Tcl)
+ROUTER = laypnr -threads $(THREADS) -exit
+
+# pictures (OpenROAD)
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# equivalence (eqcheck, with its job written by tools/eqcheck_job.py)
+EQUIVALENCE = eqcheck --config
+EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
+REFERENCE = gatesyn ref --top lira --names verilog --threads $(THREADS)
