@@ -199,10 +199,11 @@ Context set
 
 The context set holds every context that the CU syntax above can touch, 63
 states of 7 bits each ({valMps, pStateIdx}), and ``StatCoeff[1]`` and
-``StatCoeff[3]`` of 6 bits each: 453 bits. A checkpoint entry holds one set
-in bits 452 to 0 of its 1,024-bit word (state k in bits 7k + 6 to 7k,
-StatCoeff[1] in bits 446 to 441, StatCoeff[3] in bits 452 to 447) and zeros
-above.
+``StatCoeff[3]`` of 6 bits each: 453 bits. In the set, state k lies in bits
+7k + 6 to 7k, StatCoeff[1] in bits 446 to 441 and StatCoeff[3] in bits 452 to
+447. A checkpoint entry spreads the set over the four macros, 114 bits in the
+low end of each macro's 256-bit word (set bits 114k + 113 to 114k in macro
+k), and the rest of each word is zero.
 
 =====  ================================  =============  ========================
 Index  Syntax element                    ctxInc         initValue (initType 0)
@@ -463,7 +464,7 @@ Address maps
      - 16 samples of row 63 of a CTU, in the same layout
    * - checkpoint
      - ``ctu_x`` from 0 to 59, and 63 for the init set
-     - bits 256k + 255 to 256k of the 1,024-bit entry in Kk
+     - set bits 114k + 113 to 114k in bits 113 to 0 of Kk
    * - output FIFO
      - 7-bit write and read pointers, shared by F0 and F1
      - one residual word, bits 63:0 in F0 and 127:64 in F1
@@ -479,10 +480,12 @@ under CTU n, and with it the sample at x = 64n + 63 that CTU n + 1 still needs
 as its above-left reference. The copy therefore saves that one sample per
 component in a register first and rewrites that word last.
 
-The context set takes bits 452 to 0 of a checkpoint entry and the rest is
-zero (see Context set). K0 and K1 hold the set, and K2 and K3 hold only zeros,
-so their data inputs are tied low and their outputs are left open. A
-checkpoint is written once per CTU and read once per init or restore command.
+The set is spread over K0 to K3, a quarter in each (see Context set), so every
+macro takes part in every save and restore. The upper 142 bits of each word
+are tied low and their outputs left open. The set is smaller than the 1,024
+bits that the memories were sized for, because an intra 8x8 CU in lossless
+coding touches only 63 contexts. A checkpoint is written once per CTU and
+read once per init or restore command.
 Entries 60 to 62 are never written.
 
 The output FIFO holds 128 words, eight CUs of 16. F0 and F1 stand side by
@@ -655,8 +658,8 @@ Channel                                    Signals  Width
 =========================================  =======  =========
 facing pair of 256x128 (267 pins each)     534      12 um
 single 256x128                             267      6 um
-checkpoint stack (K0, 197 bits of K1,      about    21 um
-control of K2 and K3)                      940
+checkpoint stack (114 data bits in and     about    21 um
+out of each of K0 to K3, and control)      940
 output FIFO pair (210 pins each)           420      10 um
 =========================================  =======  =========
 
