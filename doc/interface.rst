@@ -55,7 +55,9 @@ left to right. Sample i of a beat is ``src_data[8*i+7:8*i]``, at x = 16 *
 (beat mod 4) + i. Rows and columns outside the picture are padding, which is
 accepted and never used. CTUs are sent in the order of their candidates.
 
-LIRA holds two CTUs (ping-pong). ``src_ready`` is 1 while the bank being
+CTUs are sent in picture raster order within a slice: a CTU whose ``ctu_x``
+is one more than the previous CTU's is taken to be its right neighbour in the
+same row. LIRA holds two CTUs (ping-pong). ``src_ready`` is 1 while the bank being
 filled has room, and the next bank is free only when every read of the CTU
 that held it is complete, including the residual generator's.
 
@@ -144,7 +146,10 @@ Bits       Field    Meaning
 The residual and decision streams are independent: each is in CU order, and
 the k-th decision belongs to the k-th group of 16 residual words. Neither
 waits for the other beyond LIRA's internal buffering (128 residual words and
-4 decisions; the output FIFO holds 131 words with its output registers).
+4 decisions and the output register; the output FIFO holds 131 words with
+its output registers). With ``res_ready`` and ``dec_ready`` held at 1, the last
+residual word of a CU leaves LIRA at most 180 ``clk`` cycles after the later
+of the CU's ``dec_`` transfer and the last residual word of the CU before it.
 
 APB registers
 -------------

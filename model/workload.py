@@ -555,7 +555,8 @@ def commands_case(lanes):
                 " which CTU 1 wrote just before, and then CTU 1 again with a restore of entry 0, as a"
                 " dirty-region restart. Segment 1 (SLICE_QP 40) codes CTU 0 with init, CTU 1 with a restore of"
                 " entry 2 written in segment 0, CTU 2 with continue and CTU 0 again with init, which must use"
-                " the init set of the new SLICE_QP.", lanes)
+                " the init set of the new SLICE_QP. Then CTU 2 and CTU 0 restore entry 1 in turn, with no"
+                " save to entry 1 in between, from the same samples, so their outputs must be equal.", lanes)
     random = Random(0x434F4D4D)
     first = small_canvas(random, 192, 16, [(TEXT, (0, 0, 64, 16)), (GRAPHICS, (64, 0, 64, 16)),
                                             (NOISE, (128, 0, 40, 16))])
@@ -576,6 +577,23 @@ def commands_case(lanes):
                                   (2, model.COMMAND_CONTINUE, 0), (0, model.COMMAND_INIT, 0)):
         case.add_ctu(ctu_x, 0, second.ctu_planes(ctu_x, 0, 192, 16, random), choose, command=command, entry=entry,
                      labels=second.label)
+
+    # two restores of entry 1 from the same samples and candidates
+    planes = second.ctu_planes(2, 0, 192, 16, random)
+    words = {}
+
+    def repeat(case, ctu_x, ctu_y, z_index, avail):
+        if z_index not in words:
+            words[z_index] = choose(case, ctu_x, ctu_y, z_index, avail)
+        count, slots, z_field = words[z_index]
+        return count, list(slots), z_field
+
+    outputs = []
+    for ctu_x in (2, 0):
+        results = case.add_ctu(ctu_x, 0, planes, repeat, command=model.COMMAND_RESTORE, entry=1,
+                               labels=lambda ctu_x, ctu_y, z_index: second.label(2, 0, z_index))
+        outputs.append([(result.decision, [word & ~(3 << 126) for word in result.residual]) for result in results])
+    require(outputs[0] == outputs[1], "the two restores of entry 1 give different outputs")
     return case
 
 
@@ -626,27 +644,32 @@ def errors_case(lanes):
 
 def stalls_case(lanes):
     case = Case("stalls", "mixed content for runs with stalls and resets",
-                "Two CTUs of mixed content on a 128x64 picture, for runs with random stalls and"
-                " resets.", lanes)
+                "Three CTUs of mixed content on a 192x64 picture, for runs with random stalls and"
+                " resets. The third CTU reuses the first source bank. More than half of the CUs have fewer"
+                " candidates than lanes, so that lanes often sit idle for a CU.", lanes)
     random = Random(0x5354414C)
-    canvas = small_canvas(random, 128, 64, [(TEXT, (0, 0, 64, 32)), (GRAPHICS, (0, 32, 64, 32)),
-                                            (NOISE, (64, 32, 64, 32))])
-    case.begin_segment(45, 128, 64)
-    choose = presearch(random, lanes)
-    for ctu_x in range(2):
-        case.add_ctu(ctu_x, 0, canvas.ctu_planes(ctu_x, 0, 128, 64, random), choose,
+    canvas = small_canvas(random, 192, 64, [(TEXT, (0, 0, 64, 32)), (GRAPHICS, (0, 32, 64, 32)),
+                                            (NOISE, (64, 32, 64, 32)), (TEXT, (128, 8, 64, 40))])
+    case.begin_segment(45, 192, 64)
+    choose = presearch(random, lanes, count_weights=(45, 25, 30))
+    for ctu_x in range(3):
+        case.add_ctu(ctu_x, 0, canvas.ctu_planes(ctu_x, 0, 192, 64, random), choose,
                      command=model.COMMAND_INIT if ctu_x == 0 else model.COMMAND_CONTINUE, labels=canvas.label)
+    short = sum(1 for result, _ in case.segments[0].results if len(result.slots) < lanes)
+    require(short * 2 > len(case.segments[0].results), "stalls case has too few CUs with idle lanes")
     return case
 
 
 def review_case(lanes):
-    case = Case("review", "directed CUs for review findings R1 to R3",
-                "Directed CUs on a 128x64 picture. CTU 0: a horizontal colour ramp that mode 26"
+    case = Case("review", "review findings R1 to R3 and every mode in every slot",
+                "Directed CUs on a 128x128 picture. CTU 0: a horizontal colour ramp that mode 26"
                 " predicts exactly, offered with mode 10 (z 0 to 15), a flat area with equal-cost candidates"
                 " and repeated modes (z 16 to 31), noise CUs each followed by a low-level CU (z 32 to 47) and"
                 " striped CU pairs whose left or above winner decides whether a candidate is a most probable"
                 " mode (z 48 to 63). CTU 1: a vertical ramp for mode 10 offered with mode 26, more noise and"
-                " low-level pairs, more striped pairs and text.", lanes)
+                " low-level pairs, more striped pairs and text. CTU row 1: CUs that one mode predicts exactly"
+                " from textured neighbours, offered with other modes, so that every mode wins in every slot.",
+                lanes)
     random = Random(0x52455649)
     width, height = 128, 64
     canvas = Canvas(0, 0, width, height)
@@ -705,9 +728,15 @@ def review_case(lanes):
     stripe_sets = [[26, 10, 34, 2], [10, 26, 18, 0], [26, 10, 1, 6], [10, 26, 30, 1]]
     normal = presearch(random, lanes, count_weights=(100,))
 
+    rotation = {}
+
     def choose(case, ctu_x, ctu_y, z_index, avail):
         part = z_index >> 4
-        if (ctu_x, part) == (0, 0):
+        if ctu_y == 1:
+            modes = rotation.get((ctu_x, z_index))
+            if modes is None:
+                return normal(case, ctu_x, ctu_y, z_index, avail)
+        elif (ctu_x, part) == (0, 0):
             modes = [[10, 26, 1, 0], [10, 26], [26, 10, 0, 1], [10, 1, 26, 0]][z_index % 4]
         elif (ctu_x, part) == (1, 0):
             modes = [[26, 10, 1, 0], [26, 10], [10, 26, 0, 1], [26, 1, 10, 0]][z_index % 4]
@@ -720,16 +749,82 @@ def review_case(lanes):
         modes = modes[:lanes]
         return len(modes), modes + [0] * (model.MODE_SLOTS - len(modes)), z_index
 
-    segment = case.begin_segment(32, width, height)
+    segment = case.begin_segment(32, width, 2 * height)
     for ctu_x in range(2):
-        case.add_ctu(ctu_x, 0, canvas.ctu_planes(ctu_x, 0, width, height, random), choose,
+        case.add_ctu(ctu_x, 0, canvas.ctu_planes(ctu_x, 0, width, 2 * height, random), choose,
                      command=model.COMMAND_INIT if ctu_x == 0 else model.COMMAND_CONTINUE, labels=canvas.label)
     check_review(case, segment)
+
+    # every mode in every slot
+    order = [(11 * step) % (model.MAX_MODE + 1) for step in range(model.MAX_MODE + 1)]
+    pairs = [(mode, slot) for slot in range(lanes) for mode in order] * 2
+    planned = {}
+    rotation_random = Random(0x524F5441)
+    for ctu_x in range(2):
+        planes = rotation_ctu(case, ctu_x, 1, pairs, planned, rotation_random, lanes)
+        for (x, z_index), (mode, slot, modes) in planned.items():
+            if x == ctu_x:
+                rotation[x, z_index] = modes
+        case.add_ctu(ctu_x, 1, planes, choose, labels=lambda *_: "rotation")
+    check_rotation(case, segment, planned, lanes)
     return case
 
 
+def rotation_ctu(case, ctu_x, ctu_y, pairs, planned, random, lanes):
+    """Noise planes in which each CU, in z-order, is replaced by the exact prediction of the next
+    planned mode from the samples around it, where that prediction differs from every other mode's.
+    A CU where it does not stays noise, which gives the CUs after it texture again."""
+    picture = case.picture
+    avail = case.availability(ctu_x, ctu_y)
+    picture.put_ctu(ctu_x, ctu_y, [[random.below(256) for _ in range(4096)] for _ in range(3)])
+    planes = picture.ctus[ctu_x, ctu_y]
+    for z_index in picture.existing_cus(ctu_x, ctu_y):
+        local_x, local_y = model.CU_ORIGIN[z_index]
+        plan = picture.reference_plan(ctu_x * 64 + local_x, ctu_y * 64 + local_y, 8, 4 * z_index, ctu_x, ctu_y,
+                                      avail)
+        references = [picture.reference(c, plan) for c in range(3)]
+        predictions = [[model.predict(other, *references[c], 8) for c in range(3)]
+                       for other in range(model.MAX_MODE + 1)]
+
+        def distance(mode):
+            return min(sum(abs(a - b) for c in range(3) for a, b in zip(predictions[mode][c], predictions[other][c]))
+                       for other in range(model.MAX_MODE + 1) if other != mode)
+
+        chosen = next((pair for pair in pairs if distance(pair[0]) >= 64), None)
+        if chosen is None:
+            continue
+        mode, slot = chosen
+        for c in range(3):
+            for y in range(8):
+                row = (local_y + y) * 64 + local_x
+                planes[c][row:row + 8] = predictions[mode][c][8 * y:8 * y + 8]
+        modes = [(mode + 12 * (step + 1)) % (model.MAX_MODE + 1) for step in range(lanes - 1)]
+        modes.insert(slot, mode)
+        planned[ctu_x, z_index] = (mode, slot, modes)
+        pairs.remove(chosen)
+    return [list(plane) for plane in planes]
+
+
+def check_rotation(case, segment, planned, lanes):
+    won = set()
+    for result, _ in segment.results:
+        key = (result.ctu[0], result.z_index)
+        if result.ctu[1] != 1 or key not in planned:
+            continue
+        mode, slot, _ = planned[key]
+        costs = sorted(min(entry.costs) for entry in result.slots)
+        require(result.winner == slot and result.split == 0 and not any(result.coefficients),
+                f"rotation CU {key} not won by mode {mode} in slot {slot}")
+        require(costs[0] < costs[1], f"rotation CU {key} has a tie")
+        won.add((mode, slot))
+    require(len(won) == (model.MAX_MODE + 1) * lanes, "not every mode wins in every slot")
+    noise = sum(1 for result, _ in segment.results if result.ctu[1] == 1) - len(planned)
+    case.summary.append(f"  every mode won in every slot ({len(won)} pairs) by {len(planned)} CUs predicted exactly,"
+                        f" with {noise} noise CUs between")
+
+
 def check_review(case, segment):
-    results = [result for result, _ in segment.results]
+    results = [result for result, _ in segment.results if result.ctu[1] == 0]
     lines = ["", "review findings covered"]
 
     # R1
