@@ -17,3 +17,10 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
 REFERENCE = gatesyn ref --top lira --names verilog --threads $(THREADS)
+
+# the tools must be on the path
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
