@@ -6,6 +6,8 @@ FLOW := $(BUILD)/flow
 SUMS := $(FLOW)/sums
 SHELL := /bin/bash
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 RTL := rtl/lira_pkg.sv $(filter-out rtl/lira_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -13,7 +15,7 @@ SETUP := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 TIMED := flow/timing.tcl constraints/func.sdc
 NETLIST := $(FLOW)/synth/lira.synth.v
 
-.PHONY: all synth floorplan global place early check-floorplan equivalence clean FORCE
+.PHONY: all synth floorplan global place early check-floorplan equivalence clean FORCE ci ci-function ci-flow model-check picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -92,8 +94,10 @@ $(FLOW)/detail.odb: $(SUMS)/detail.sum | $(FLOW)/scan_stitch.odb
 
 # Checks
 
+SIGNOFF_CORES ?= 6
+
 early: $(FLOW)/detail.odb
-	signoff run signoff/lira.toml --early $(FLOW)/detail.def --out $(BUILD)/signoff/early
+	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --early $(FLOW)/detail.def --out $(BUILD)/signoff/early
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(FLOW)/detail.def \
 	--floorplan-def $(FLOW)/floorplan.def --settings flow/settings.tcl --platform $(PLATFORM_DIR)
@@ -115,6 +119,31 @@ EQ_STAGE ?= global
 equivalence: $(FLOW)/$(EQ_STAGE).odb
 	$(EQUIVALENCE_JOB) --stage $(EQ_STAGE) --build $(FLOW) --platform $(PLATFORM_DIR) \
 		--threads $(THREADS) --reference "$(REFERENCE)" --rtl "$(RTL)" --run "$(EQUIVALENCE)"
+
+# picture of the placed layout for the README
+picture: $(FLOW)/detail.odb
+	PICTURE_DEF=$(FLOW)/detail.def PICTURE_PNG=$(FLOW)/picture.png $(VIEWER) flow/picture.tcl
+	convert $(FLOW)/picture.png -resize 720x -colors 64 doc/layout_placed.png
+
+# Continuous integration
+# The function checks and the layout checks run side by side.
+
+model-check:
+	python3 model/test_model.py
+	python3 model/workload.py --out $(BUILD)/cases > $(BUILD)/cases.log
+	diff -r -q -x floorplan_bad tests/cases $(BUILD)/cases
+
+ci-function: model-check
+	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci-flow: place
+	$(MAKE) equivalence EQ_STAGE=detail
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+ci:
+	@mkdir -p $(BUILD)
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 clean:
 	rm -rf $(FLOW) $(BUILD)/signoff/early
