@@ -303,6 +303,93 @@ restore command (see the interface document). The set committed after the
 last CU of a CTU is written to checkpoint entry ``ctu_x``. Entry 63 holds the
 init set, built from ``SLICE_QP`` each time the block is enabled.
 
+Units
+-----
+
+=========================  =====================================================
+Unit                       Job
+=========================  =====================================================
+``lira_src_writer``        writes each ``src_`` beat into the fill bank of the
+                           source buffer (bank x 3 + component, address row x 4
+                           + beat in row) and releases a bank when the sequencer
+                           says its CTU is done
+``lira_sequencer``         takes candidate words, checks and cleans them, tracks
+                           the expected CU in z-order, works out availability
+                           and the MPM neighbours from its mode map, issues each
+                           CU to the lanes, the reference builder and the hub,
+                           and owns enable, abort and the configuration copy
+``lira_ref_builder``       reads the source buffer, the line buffer and its
+                           left-column store, and hands one component of a CU
+                           at a time (``block_t``) to the lanes and, after the
+                           decision, to the residual generator
+``lira_lane`` (x LANES)    one candidate: two front ends (predictor and
+                           residual, one per split), two coefficient stores, two
+                           binarizers, two bit counters and a compare stage
+``lira_context_hub``       final compare, best finished cost for early stopping,
+                           start sets, checkpoints and the init set
+``lira_residual_gen``      recomputes the winner's coefficients and packs them
+                           into residual words
+``lira_out_fifo``,         residual words to ``res_`` and decisions to ``dec_``
+``lira_dec_queue``
+``lira_apb_regs``,         registers on ``pclk`` and every crossing between the
+``lira_cdc``               two clocks
+=========================  =====================================================
+
+Front end
+~~~~~~~~~
+
+The reference builder has three lane readers, one per component, so a CU's
+Y, Cb and Cr blocks go out side by side, and one residual reader that takes
+the components in turn. A block holds the 8x8 source samples, the raw
+reference samples above (x = -1 to 15) and to the left (y = 0 to 15), and the
+five availability bits. Each lane's front end builds the reference array of
+the 8x8 TB or of one 4x4 TB from it, substitutes, predicts 8 samples a cycle
+(a row, or a column for the horizontal modes 2 to 17), subtracts, applies
+RDPCM and rotation, and writes one line of coefficients a cycle into its
+coefficient store.
+
+The left column of a CU at cx = 0 lies in the previous CTU, whose bank may
+already be refilled. The lane readers therefore keep its column x = 63 in a
+left-column store (64 rows by 3 components), filled from the cx = 7 CUs. The
+lane bus runs at most 6 CUs ahead of the residual reader, since the closest
+pair of CUs where a cx = 7 CU rewrites rows that a cx = 0 CU still needs is 7
+CUs apart. CU (7, 3) rewrites row 31 before CU (0, 4) takes it as its
+above-left corner, so row 31 is saved first. The line-buffer copy of a CTU's
+row 63 runs after its last residual read and before its bank is released. It
+saves the sample at x = 64(n + 1) - 1 of the row above, which the next CTU
+needs as its above-left corner, and writes that word last.
+
+Counting path
+~~~~~~~~~~~~~
+
+Each split of each lane holds one whole CU of coefficient magnitudes (192 of
+9 bits), one slot per TB, so the front end never waits for a slow lane and
+early stopping pays off. A slot of CU n + 1 is written once the binarizer has
+released that slot of CU n. A counter that stops early drops the rest of its
+CU and releases its slots as they fill.
+
+The binarizer plans each TB from its non-zero map, finds the last position,
+and expands it sub-block by sub-block into context-coded bins (index and
+value, one a cycle), bypass counts and remaining-level tokens, which travel on
+their own path so that they never take a bin cycle. The bit counter reads the
+bin's state (with a bypass when the previous bin used the same context),
+updates it and writes it back in one cycle, and adds the cost a stage later.
+The remaining-level tokens go through a StatCoeff and Rice stage and a length
+stage into the same 24-bit sum. A CU whose data is already written takes its
+bins plus 4 cycles (8x8 split) or 5 (4x4 split).
+
+Decision and broadcast
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once both counters of a lane are done, its compare stage keeps the cheaper
+split and the cheaper of its own choice and its outer neighbour's. With three
+lanes, lane 0 passes to lane 1, and the hub compares lane 1's choice with
+lane 2's. The hub registers the winner, and the start set reaches every lane
+through one repeater register, 2 cycles after the compare for a continue and
+about 3 more for an init or restore, which reads the checkpoint first. The
+best finished cost goes through the same repeater, so a counter sees it
+cleared in the cycle of its start.
+
 Throughput
 ----------
 
@@ -612,11 +699,14 @@ LANES  Flops     Flop area (SDFHx1, 0.36 um2)
 6      38,500    14,000 um2
 =====  ========  ============================
 
-At 4 lanes the flops alone take about 10,400 um2, nearly all of the 11,000 um2
-that the floorplan below assumes for the cells, and the count suggests that 3
-lanes will come nearer 50,000 cells. ``LANES`` is set after the first
-synthesis to the value whose cell count comes nearest 50,000. The chosen value
-and the synthesized cell count are recorded in the run table in ``runs/``.
+These are the plan's counts. Synthesis found more: 41,557 registers and
+230,996 cells at 4 lanes, and 35,790 registers and 169,203 cells at 3 lanes,
+because the lane's block copy, the binarizers, the compare stages and the
+reference builder's block registers hold more than counted here, and the
+logic around the coefficient stores and predictors is larger than the plan
+assumed. Three lanes come nearest 50,000 cells, so ``LANES`` is 3. The runs
+``01_first_synthesis`` and ``02_lanes`` in ``runs/`` give the figures, and
+``signoff/pending`` lists the size as open.
 
 Floorplan
 ---------
@@ -635,9 +725,10 @@ width, sqrt(58,520 x 1.8)                  325 um
 height, 58,520 / 325                       180 um
 =========================================  ==================
 
-The floorplan script computes the outline from the synthesized area. Each
-1,000 um2 of cells adds about 1,900 um2 of core, 5 um to the width and 3 um
-to the height.
+The floorplan script computes the outline from the synthesized area. At 3
+lanes (run ``02_lanes``) synthesis gives 24,779 um2 of cells and the macros
+19,427 um2, so the core is 44,206 / 0.52 = 85,081 um2, 390.96 x 217.62 um
+(1.80:1), in a die of 395.28 x 221.94 um. The outline is not frozen yet.
 
 Macro row
 ~~~~~~~~~

@@ -32,3 +32,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Clock, reset and test pins in func: the specification budgets only the
+# data interfaces and APB there. The resets are asynchronous and bounded by
+# set_max_delay, the test pins are held by case analysis, and the clocks
+# carry no data.
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
