@@ -73,8 +73,9 @@ set_output_delay {*}$apb_edge -max [expr {$apb_period / 2}] $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # test pins
-# The test pins are constant or unread in operation, and the scan outputs only
-# carry a chain's last flop, so they get the whole period in this mode.
+# The test pins are constant in operation. The scan pins get half a period of
+# their chain's clock, as the other ports of a domain do; in this mode a scan
+# input reaches only the disabled side of the scan muxes.
 # Chains 0 to 14 shift on clk, chain 15 on pclk.
 set core_scan_in {}
 set core_scan_out {}
@@ -82,11 +83,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge 0 [get_ports [concat {test_mode scan_en} $core_scan_in]]
+set_input_delay {*}$core_edge 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$apb_edge 0 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$apb_edge 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$core_edge 0 [get_ports $core_scan_out]
-set_output_delay {*}$apb_edge 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_edge -max [expr {$core_period / 2}] [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$apb_edge -max [expr {$apb_period / 2}] [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$core_edge -max [expr {$core_period / 2}] [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$apb_edge -max [expr {$apb_period / 2}] [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
 set_input_delay {*}$core_edge 0 [get_ports rst_n]

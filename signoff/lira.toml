@@ -33,14 +33,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# Clock, reset and test pins in func: the specification budgets only the
+# Clock, reset and test-mode pins in func: the specification budgets only the
 # data interfaces and APB there. The resets are asynchronous and bounded by
-# set_max_delay, the test pins are held by case analysis, and the clocks
+# set_max_delay, the test-mode pins are held by case analysis, and the clocks
 # carry no data.
 [[timing.port]]
-name = ["clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+name = ["clk", "pclk", "rst_n", "presetn", "test_mode", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan pins in func: half a core period, as the constraints give them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.561]
+output_ns = [0.0, 0.561]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
