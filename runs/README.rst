@@ -13,6 +13,7 @@ Run                     LANES  Stage reached      WNS (ps)  TNS (ps)  Hold  Over
 ======================  =====  =================  ========  ========  ====  ========  ===  =======  ==========
 ``01_first_synthesis``  4      detail placement   -52.7     -1,796    --    --        --   243,557  36,385
 ``02_lanes``            3      detail placement   +56.1     0         --    --        --   181,416  28,365
+``04_scan_budgets``     3      detail placement   +44.9     0         --    --        --   181,435  28,367
 ======================  =====  =================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed design (scan flops, lockup latches,
