@@ -183,7 +183,9 @@ Later changes
        broadcast and early stopping gained little.
      - high
      - Each split of each lane buffers a whole CU, 192 coefficients, so the
-       front end runs a CU ahead and never waits for one slow lane.
+       front end runs a CU ahead and never waits for one slow lane. The
+       counters take each TB as soon as it is written, luma before chroma,
+       so a CU does not wait for the last chroma block of the one before.
      - workload run (``cu_interval_mean``)
    * - L3
      - ``presetn`` alone returns ``SLICE_QP``, ``PIC_WIDTH`` and
