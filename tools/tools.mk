@@ -18,9 +18,20 @@ EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
 REFERENCE = gatesyn ref --top lira --names verilog --threads $(THREADS)
 
+# simulation (Poppy), four states from unknown
+# The scripts fill in {files}, a file list that may carry plusargs, and {top}.
+# -nospecify runs the kit's cell models without their timing blocks.
+SIMULATION = poppy sim -nospecify --threads $(THREADS) -f {files} --top {top}
+
 # the tools must be on the path
 .PHONY: check-tools
 check-tools:
 	@for tool in gatesyn laypnr eqcheck poppy; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# clock tree options of the router's own
+# -max_skew bounds the skew, which the tree builder would otherwise spend on
+# the data paths, and -latency_as_skew builds the negative latency that the
+# flow sets on each SRAM clock pin as early arrival.
+TREE_OPTIONS = -max_skew 40 -latency_as_skew
