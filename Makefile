@@ -4,6 +4,7 @@ THREADS ?= 8
 BUILD := build
 FLOW := $(BUILD)/flow
 SUMS := $(FLOW)/sums
+FINAL := $(FLOW)/final
 SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
@@ -15,7 +16,7 @@ SETUP := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 TIMED := flow/timing.tcl constraints/func.sdc
 NETLIST := $(FLOW)/synth/lira.synth.v
 
-.PHONY: all synth floorplan global place early check-floorplan equivalence clean FORCE ci ci-function ci-flow model-check picture
+.PHONY: all synth floorplan global place cts route final views signoff scan-shift reset-x-rtl reset-x early check-floorplan equivalence clean FORCE ci ci-function ci-flow model-check picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -24,6 +25,9 @@ synth: $(NETLIST)
 floorplan: $(FLOW)/scan_swap.odb
 global: $(FLOW)/global.odb
 place: $(FLOW)/detail.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+final: $(FINAL)/lira.odb
 
 # Content sums
 # A stage runs again only when the content of its inputs changes. Its sum
@@ -49,6 +53,12 @@ $(SUMS)/global.sum: $(SUMS)/scan_swap.sum flow/place.tcl $(SETUP) $(TIMED) FORCE
 $(SUMS)/scan_stitch.sum: $(SUMS)/global.sum flow/scan_stitch.tcl $(SETUP) FORCE
 	$(content_sum)
 $(SUMS)/detail.sum: $(SUMS)/scan_stitch.sum flow/detail.tcl flow/report.tcl $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+$(SUMS)/cts.sum: $(SUMS)/detail.sum flow/cts.tcl flow/report.tcl $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+$(SUMS)/route.sum: $(SUMS)/cts.sum flow/route.tcl flow/report.tcl $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+$(SUMS)/final.sum: $(SUMS)/route.sum flow/final.tcl flow/report.tcl scripts/def_to_gds.py $(SETUP) $(TIMED) FORCE
 	$(content_sum)
 
 # Stages
@@ -92,9 +102,41 @@ $(FLOW)/detail.odb: $(SUMS)/detail.sum | $(FLOW)/scan_stitch.odb
 	$(call run_stage,detail,FLOW_IN=$(FLOW)/scan_stitch.odb FLOW_OUT=$@ $(ROUTER) flow/detail.tcl)
 	@grep -h "^figure" $(FLOW)/detail.log
 
+$(FLOW)/cts.odb: $(SUMS)/cts.sum | $(FLOW)/detail.odb
+	$(call run_stage,cts,FLOW_IN=$(FLOW)/detail.odb FLOW_OUT=$@ TREE_OPTIONS="$(TREE_OPTIONS)" $(ROUTER) flow/cts.tcl)
+	@grep -h "^figure\|^sram\|^corner\|^worst" $(FLOW)/cts.log
+
+$(FLOW)/route.odb: $(SUMS)/route.sum | $(FLOW)/cts.odb
+	$(call run_stage,route,FLOW_IN=$(FLOW)/cts.odb FLOW_OUT=$@ $(ROUTER) flow/route.tcl)
+	@grep -h "^figure\|corner\|^worst" $(FLOW)/route.log
+
+# final views and the GDS, merged from the DEF and the kit's cell layouts
+$(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/route.odb
+	@mkdir -p $(FINAL)
+	$(call run_stage,final,FLOW_IN=$(FLOW)/route.odb FLOW_OUT=$@ $(ROUTER) flow/final.tcl)
+	@grep -h "^figure\|corner\|^worst" $(FLOW)/final.log
+	$(call run_stage,gds,$(PYTHON) scripts/def_to_gds.py --def $(FINAL)/lira.def --platform $(PLATFORM_DIR) \
+		$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
+		--out $(FINAL)/lira.gds)
+
+# Hand-off views
+# The timing models come from a copy of the constraints without the driving
+# cell, which would otherwise be counted into every arc of the model.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/lira_slow.lib $(VIEWS)/lira_fast.lib
+	cp $(FINAL)/lira.gds $(FINAL)/lira.def $(FINAL)/lira.v $(FINAL)/lira.spef $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
+$(VIEWS)/lira_%.lib: $(FINAL)/lira.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/func_model.sdc
+	$(call run_stage,views_$*,FLOW_IN=$(FINAL)/lira.odb FLOW_OUT=$@ VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func_model.sdc $(ROUTER) flow/views.tcl)
+
 # Checks
 
 SIGNOFF_CORES ?= 6
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 early: $(FLOW)/detail.odb
 	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --early $(FLOW)/detail.def --out $(BUILD)/signoff/early
@@ -125,16 +167,75 @@ picture: $(FLOW)/detail.odb
 	PICTURE_DEF=$(FLOW)/detail.def PICTURE_PNG=$(FLOW)/picture.png $(VIEWER) flow/picture.tcl
 	convert $(FLOW)/picture.png -resize 720x -colors 64 doc/layout_placed.png
 
+# Scan shift and four-state reset simulations
+# The placed netlist by default; make signoff gives the routed one.
+
+SIM_NETLIST ?= $(FLOW)/detail.v
+SIM_BUILD := $(BUILD)/sim
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(FLOW)/scan_stitch.chains.txt \
+	--platform $(PLATFORM_DIR) --simulator "$(SIMULATION)"
+
+scan-shift: $(FLOW)/detail.odb
+	$(SCAN_SHIFT) --work $(SIM_BUILD)/scan_shift
+	@mkdir -p $(SIM_BUILD)/scan_bad
+	@for edits in tests/cases/scan_bad/*.edits; do \
+		name=$$(basename $$edits .edits); \
+		expected=$$(head -1 $$edits | sed 's/^# fails: //'); \
+		log=$(SIM_BUILD)/scan_bad/$$name.log; \
+		if $(SCAN_SHIFT) --work $(SIM_BUILD)/scan_bad/$$name --edits $$edits > $$log 2>&1; then \
+			echo "FAIL $$edits: the check passed a broken chain"; exit 1; \
+		elif grep -q "^FAIL $$expected:" $$log; then \
+			echo "PASS $$edits fails on $$expected"; \
+		else \
+			cat $$log; echo "FAIL $$edits: no FAIL on $$expected"; exit 1; \
+		fi; \
+	done
+
+RESET_X = python3 scripts/reset_x.py --platform $(PLATFORM_DIR) --simulator "$(SIMULATION)"
+
+reset-x-rtl:
+	$(RESET_X) --work $(SIM_BUILD)/reset_x_rtl
+	@mkdir -p $(SIM_BUILD)/reset_x_bad
+	@for patch in tests/cases/reset_x_bad/*.patch; do \
+		name=$$(basename $$patch .patch); \
+		expected=$$(head -1 $$patch | sed 's/^# fails: //'); \
+		log=$(SIM_BUILD)/reset_x_bad/$$name.log; \
+		if $(RESET_X) --work $(SIM_BUILD)/reset_x_bad/$$name --patch $$patch > $$log 2>&1; then \
+			echo "FAIL $$patch: the check passed a missing reset"; exit 1; \
+		elif grep -q "RESET_X $$expected is [xz]" $$log; then \
+			echo "PASS $$patch fails on $$expected"; \
+		else \
+			cat $$log; echo "FAIL $$patch: no unknown $$expected"; exit 1; \
+		fi; \
+	done
+
+reset-x: reset-x-rtl $(FLOW)/detail.odb
+	$(RESET_X) --netlist $(SIM_NETLIST) --work $(SIM_BUILD)/reset_x_netlist
+
+# Sign-off
+# Every stage to GDS and the hand-off views, then the project's own checks
+# on the routed design and the sign-off command. Each check runs even where
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_RUN_CORES ?= 2
+signoff: views
+	@failed=""; \
+	for check in scan-shift reset-x check-floorplan; do \
+		$(MAKE) $$check SIM_NETLIST=$(FINAL)/lira.v || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/lira.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
 # Continuous integration
 # The function checks and the layout checks run side by side.
 
 model-check:
 	python3 model/test_model.py
 	python3 model/workload.py --out $(BUILD)/cases > $(BUILD)/cases.log
-	diff -r -q -x floorplan_bad tests/cases $(BUILD)/cases
+	diff -r -q -x floorplan_bad -x scan_bad -x reset_x_bad -x targets_bad tests/cases $(BUILD)/cases
 
-ci-function: model-check
-	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+ci-function: model-check reset-x-rtl
+	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci-flow: place
 	$(MAKE) equivalence EQ_STAGE=detail

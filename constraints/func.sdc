@@ -83,7 +83,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge 0 -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$apb_edge 0 -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -max [expr {$core_period / 2}] [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
@@ -98,15 +98,13 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0 [get_ports presetn]
 # Both resets are asynchronous at the pins and enter two-stage synchronizers,
-# so only a bound on the wire into the first stage is timed, with no hold check.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# so only a bound on the wire into the registers is timed, with no hold check.
+# The reset also closes the ready and valid outputs on its way in; that path
+# is an ordinary one between the encoder core's registers and is timed
+# against the port budgets instead.
+set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 # No hold check on the asynchronous resets, see above.
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# presetn reaches pready only through the synchronizer's test-mode bypass,
-# which test_mode holds off here. Synthesis keeps a redundant arc through the
-# bypass mux that case analysis cannot cut, and the bound above would then
-# count pready's output delay against it.
-set_false_path -from [get_ports presetn] -to [get_ports pready]
 
 # crossings
 # clk and pclk are asynchronous. Every crossing is a synchronizer, a toggle or a

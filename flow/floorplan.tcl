@@ -12,8 +12,10 @@ proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron
 proc snap {value step} { expr {round(floor($value / $step + 1e-6)) * $step} }
 
 # outline
-# The core holds the synthesized cells and the SRAMs at the starting
-# utilization, as a rectangle of the planned aspect ratio.
+# The core was sized at RTL freeze from the synthesized cells and the SRAMs
+# at the starting utilization, as a rectangle of the planned aspect ratio,
+# and is fixed since. A netlist that no longer fills it at that utilization,
+# within utilization_tolerance, stops the stage.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,19 +29,21 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] [expr {8 * $site_width}]]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
 set die_urx [expr {$core_urx + $core_margin}]
 set die_ury [expr {$core_ury + $core_margin}]
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.0f um2 at %.0f%%" \
-    $cell_area $macro_area [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
+set starting [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, %.1f%% of the core" \
+    $cell_area $macro_area [expr {100 * $starting}]]
 puts [format "outline: core %.3f x %.3f um (%.2f:1), die %.3f x %.3f um" \
     $core_width $core_height [expr {$core_width / $core_height}] $die_urx $die_ury]
+if {abs($starting - $utilization) > $utilization_tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core, against %.0f%%" \
+        [expr {100 * $starting}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_urx $die_ury] \
@@ -185,8 +189,11 @@ set east_column [um [[[lindex $checkpoints 1] getBBox] xMin]]
 source flow/pins.tcl
 
 # output FIFO
-# The two register files face each other across a channel above the res_
-# pins, with a band below them for the port registers.
+# The two register files stand side by side above the res_ pins, with a band
+# below them for the port registers, and both keep their pins to the west.
+# Mirrored, a register file's pin edge falls off the track grid, since its
+# width is no multiple of the site, and the router left 470 spacing faults
+# at its pins.
 set res_x {}
 foreach bterm [$block getBTerms] {
     if {[string match "res_*" [$bterm getName]]} {
@@ -197,7 +204,7 @@ set res_centre [expr {([tcl::mathfunc::min {*}$res_x] + [tcl::mathfunc::max {*}$
 set fifo_width [um [[[lindex $fifo 0] getMaster] getWidth]]
 set fifo_x [expr {$res_centre - $fifo_width - $fifo_channel / 2}]
 set fifo_y [expr {$core_lly + $port_band + 2.16}]
-place [lindex $fifo 1] [expr {[place [lindex $fifo 0] $fifo_x $fifo_y MY] + $fifo_channel}] $fifo_y R0
+place [lindex $fifo 1] [expr {[place [lindex $fifo 0] $fifo_x $fifo_y R0] + $fifo_channel}] $fifo_y R0
 set fifo_x [um [[[lindex $fifo 0] getBBox] xMin]]
 set fifo_y [um [[[lindex $fifo 0] getBBox] yMin]]
 

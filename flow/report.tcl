@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[string match TAPCELL* [$master getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }

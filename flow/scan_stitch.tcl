@@ -275,7 +275,7 @@ while {[llength $loads] > $scan_fanout} {
     foreach group [split_by_location $loads $scan_fanout] {
         set name "scan_en_tree_${level}_$group_index"
         set buffer [odb::dbInst_create $block $buffer_cell $name]
-        set net [net_named $name]
+        set net [net_named ${name}_out]
         set sum_x 0
         set sum_y 0
         foreach iterm $group {

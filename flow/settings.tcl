@@ -2,7 +2,12 @@
 
 # floorplan
 set utilization 0.52
+set utilization_tolerance 0.01
 set aspect_ratio 1.8
+# Outline frozen with the RTL: 24,779 um2 of synthesized cells and 19,427
+# um2 of SRAMs at 52%, 1.80:1.
+set core_width 390.960
+set core_height 217.620
 set core_margin 2.16
 set macro_halo 1.08
 set channel_min 12.0
@@ -49,3 +54,29 @@ set scan_fanout 48
 # constraints and the clock gate cell of the RTL.
 set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
+
+# clock tree
+# The clock wires are estimated on M5, where the tree is routed, in place of
+# the platform's average clock wire.
+set clock_wire_layer M5
+# The tree takes SLVT buffers, about 3,000 of some 180,000 cells, to keep its
+# insertion delay under 350 ps; LVT buffers gave 348 ps before routing.
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+# The tree lands the SRAM pins a little late of their aim on average.
+set sram_tree_lead 3.0
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# global and detailed route
+set route_adjustments {M2-M7 0.25}
+# Each flavour's rows take its own filler and decap cells.
+set filler_cells {}
+foreach tag {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$tag
+    }
+}

@@ -37,3 +37,17 @@ proc report_timing {name} {
     report_tns -digits 1
     report_wns -digits 1
 }
+
+# worst setup and hold slack at each corner
+proc report_corners {stage} {
+    foreach corner $::corners {
+        foreach {delay check} {max setup min hold} {
+            set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+            if {[llength $paths] == 0} {
+                error "timing: no $check paths at corner $corner"
+            }
+            set worst [sta::time_sta_ui [[lindex $paths 0] slack]]
+            puts [format "worst %s %s %s %.1f ps" $stage $corner $check $worst]
+        }
+    }
+}
