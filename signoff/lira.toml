@@ -6,6 +6,63 @@ synth = "build/flow/synth/lira.synth.v"
 def = "build/flow/final/lira.def"
 gds = "build/flow/final/lira.gds"
 
+# Power and IR: the workload run's activity on the final netlist, and the
+# supply fed at points on the M9 straps on the 30 um grid that the encoder
+# core's grid gives the block. The points are generated from the routed DEF.
+[power]
+workload = "test=workload"
+# 13 x 7 feed points a net, 30 um apart on M9 (scripts/feed_points.py)
+sources.VDD = [
+    ["M9", 17.660, 20.970], ["M9", 47.660, 20.970], ["M9", 77.660, 20.970], ["M9", 107.660, 20.970],
+    ["M9", 137.660, 20.970], ["M9", 167.660, 20.970], ["M9", 197.660, 20.970], ["M9", 227.660, 20.970],
+    ["M9", 257.660, 20.970], ["M9", 287.660, 20.970], ["M9", 317.660, 20.970], ["M9", 347.660, 20.970],
+    ["M9", 377.660, 20.970], ["M9", 17.660, 50.970], ["M9", 47.660, 50.970], ["M9", 77.660, 50.970],
+    ["M9", 107.660, 50.970], ["M9", 137.660, 50.970], ["M9", 167.660, 50.970], ["M9", 197.660, 50.970],
+    ["M9", 227.660, 50.970], ["M9", 257.660, 50.970], ["M9", 287.660, 50.970], ["M9", 317.660, 50.970],
+    ["M9", 347.660, 50.970], ["M9", 377.660, 50.970], ["M9", 17.660, 80.970], ["M9", 47.660, 80.970],
+    ["M9", 77.660, 80.970], ["M9", 107.660, 80.970], ["M9", 137.660, 80.970], ["M9", 167.660, 80.970],
+    ["M9", 197.660, 80.970], ["M9", 227.660, 80.970], ["M9", 257.660, 80.970], ["M9", 287.660, 80.970],
+    ["M9", 317.660, 80.970], ["M9", 347.660, 80.970], ["M9", 377.660, 80.970], ["M9", 17.660, 110.970],
+    ["M9", 47.660, 110.970], ["M9", 77.660, 110.970], ["M9", 107.660, 110.970], ["M9", 137.660, 110.970],
+    ["M9", 167.660, 110.970], ["M9", 197.660, 110.970], ["M9", 227.660, 110.970], ["M9", 257.660, 110.970],
+    ["M9", 287.660, 110.970], ["M9", 317.660, 110.970], ["M9", 347.660, 110.970], ["M9", 377.660, 110.970],
+    ["M9", 17.660, 140.970], ["M9", 47.660, 140.970], ["M9", 77.660, 140.970], ["M9", 107.660, 140.970],
+    ["M9", 137.660, 140.970], ["M9", 167.660, 140.970], ["M9", 197.660, 140.970], ["M9", 227.660, 140.970],
+    ["M9", 257.660, 140.970], ["M9", 287.660, 140.970], ["M9", 317.660, 140.970], ["M9", 347.660, 140.970],
+    ["M9", 377.660, 140.970], ["M9", 17.660, 170.970], ["M9", 47.660, 170.970], ["M9", 77.660, 170.970],
+    ["M9", 107.660, 170.970], ["M9", 137.660, 170.970], ["M9", 167.660, 170.970], ["M9", 197.660, 170.970],
+    ["M9", 227.660, 170.970], ["M9", 257.660, 170.970], ["M9", 287.660, 170.970], ["M9", 317.660, 170.970],
+    ["M9", 347.660, 170.970], ["M9", 377.660, 170.970], ["M9", 17.660, 200.970], ["M9", 47.660, 200.970],
+    ["M9", 77.660, 200.970], ["M9", 107.660, 200.970], ["M9", 137.660, 200.970], ["M9", 167.660, 200.970],
+    ["M9", 197.660, 200.970], ["M9", 227.660, 200.970], ["M9", 257.660, 200.970], ["M9", 287.660, 200.970],
+    ["M9", 317.660, 200.970], ["M9", 347.660, 200.970], ["M9", 377.660, 200.970],
+]
+sources.VSS = [
+    ["M9", 15.160, 20.970], ["M9", 45.160, 20.970], ["M9", 75.160, 20.970], ["M9", 105.160, 20.970],
+    ["M9", 135.160, 20.970], ["M9", 165.160, 20.970], ["M9", 195.160, 20.970], ["M9", 225.160, 20.970],
+    ["M9", 255.160, 20.970], ["M9", 285.160, 20.970], ["M9", 315.160, 20.970], ["M9", 345.160, 20.970],
+    ["M9", 375.160, 20.970], ["M9", 15.160, 50.970], ["M9", 45.160, 50.970], ["M9", 75.160, 50.970],
+    ["M9", 105.160, 50.970], ["M9", 135.160, 50.970], ["M9", 165.160, 50.970], ["M9", 195.160, 50.970],
+    ["M9", 225.160, 50.970], ["M9", 255.160, 50.970], ["M9", 285.160, 50.970], ["M9", 315.160, 50.970],
+    ["M9", 345.160, 50.970], ["M9", 375.160, 50.970], ["M9", 15.160, 80.970], ["M9", 45.160, 80.970],
+    ["M9", 75.160, 80.970], ["M9", 105.160, 80.970], ["M9", 135.160, 80.970], ["M9", 165.160, 80.970],
+    ["M9", 195.160, 80.970], ["M9", 225.160, 80.970], ["M9", 255.160, 80.970], ["M9", 285.160, 80.970],
+    ["M9", 315.160, 80.970], ["M9", 345.160, 80.970], ["M9", 375.160, 80.970], ["M9", 15.160, 110.970],
+    ["M9", 45.160, 110.970], ["M9", 75.160, 110.970], ["M9", 105.160, 110.970], ["M9", 135.160, 110.970],
+    ["M9", 165.160, 110.970], ["M9", 195.160, 110.970], ["M9", 225.160, 110.970], ["M9", 255.160, 110.970],
+    ["M9", 285.160, 110.970], ["M9", 315.160, 110.970], ["M9", 345.160, 110.970], ["M9", 375.160, 110.970],
+    ["M9", 15.160, 140.970], ["M9", 45.160, 140.970], ["M9", 75.160, 140.970], ["M9", 105.160, 140.970],
+    ["M9", 135.160, 140.970], ["M9", 165.160, 140.970], ["M9", 195.160, 140.970], ["M9", 225.160, 140.970],
+    ["M9", 255.160, 140.970], ["M9", 285.160, 140.970], ["M9", 315.160, 140.970], ["M9", 345.160, 140.970],
+    ["M9", 375.160, 140.970], ["M9", 15.160, 170.970], ["M9", 45.160, 170.970], ["M9", 75.160, 170.970],
+    ["M9", 105.160, 170.970], ["M9", 135.160, 170.970], ["M9", 165.160, 170.970], ["M9", 195.160, 170.970],
+    ["M9", 225.160, 170.970], ["M9", 255.160, 170.970], ["M9", 285.160, 170.970], ["M9", 315.160, 170.970],
+    ["M9", 345.160, 170.970], ["M9", 375.160, 170.970], ["M9", 15.160, 200.970], ["M9", 45.160, 200.970],
+    ["M9", 75.160, 200.970], ["M9", 105.160, 200.970], ["M9", 135.160, 200.970], ["M9", 165.160, 200.970],
+    ["M9", 195.160, 200.970], ["M9", 225.160, 200.970], ["M9", 255.160, 200.970], ["M9", 285.160, 200.970],
+    ["M9", 315.160, 200.970], ["M9", 345.160, 200.970], ["M9", 375.160, 200.970],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -53,3 +110,31 @@ input_ns = [0.0, 0.561]
 output_ns = [0.0, 0.561]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Coverage: branches that no input reaches, and one that the lane count
+# switches off. A text matches every point on its line.
+
+[[coverage.exclude]]
+module = "lira_sequencer"
+text = ["slice_qp <= (config_slice_qp > MAX_QP) ? MAX_QP : config_slice_qp;"]
+reason = "the APB register already limits SLICE_QP to 51, so the copy taken at enable is never above 51"
+
+[[coverage.exclude]]
+module = "lira_context_hub"
+text = ["init_qp <= (slice_qp > 6'd51) ? 6'd51 : slice_qp;"]
+reason = "the QP comes from the sequencer, which has limited it to 51 already"
+
+[[coverage.exclude]]
+module = "lira_context_hub"
+text = ["end else if (pre > 10'sd126) begin"]
+reason = "with the initValues of the set the largest preCtxState for any 6-bit QP is 104, so only the lower clip can act"
+
+[[coverage.exclude]]
+module = "lira_choice_stage"
+text = ["end else if (choice_in.cost == lane_cost && choice_in.slot < SLOT) begin"]
+reason = "with LANES = 3 the only stage with an outer neighbour is lane 1, on the upper chain, whose neighbour is lane 2 with the higher slot; the arm is reached from LANES = 4 on, where lane 1 takes lane 0 on the lower chain"
+
+[[coverage.exclude]]
+module = "lira_context_hub"
+text = ["end else if (choice_in_right.cost == choice_in_left.cost && choice_in_right.slot < choice_in_left.slot) begin"]
+reason = "the right input carries the upper lanes and the left input the lower lanes, so on a tie the right slot is never the lower one"
