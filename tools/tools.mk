@@ -34,4 +34,4 @@ check-tools:
 # -max_skew bounds the skew, which the tree builder would otherwise spend on
 # the data paths, and -latency_as_skew builds the negative latency that the
 # flow sets on each SRAM clock pin as early arrival.
-TREE_OPTIONS = -max_skew 40 -latency_as_skew
+TREE_OPTIONS = -max_skew 25 -latency_as_skew
