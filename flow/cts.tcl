@@ -35,8 +35,6 @@ proc sta_pin {iterm} {
 # that launch into it, so that its hold needs few buffers. Each SRAM clock
 # pin gets a negative latency, which the tree builder builds as skew
 # against the registers around it, and is then set right by hand.
-set early_target 35.0
-set early_window {30.0 40.0}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -89,7 +87,7 @@ proc launch_arrival {inst} {
 }
 
 # tree
-build_tree [lmap iterm $sram_clock_pins { expr {-$early_target - $sram_tree_lead} }]
+build_tree [lmap iterm $sram_clock_pins { expr {-$sram_aim - $sram_tree_lead} }]
 set launch_means {}
 foreach iterm $sram_clock_pins {
     set name [[$iterm getInst] getName]
@@ -102,10 +100,76 @@ proc early_of {iterm} {
     expr {[dict get $launch_means [[$iterm getInst] getName]] - [arrival [sta_pin $iterm]]}
 }
 
-# The tree lands each SRAM pin within some 10 ps of its aim. Moving a late
-# pin up the tree loads the upper nets and shifts every pin below them, and
-# a delay cell in front of an early pin was taken out again by the repair,
-# so the pins stay where the tree put them and are reported here.
+# SRAM pins outside the window
+# The tree gives each SRAM pin a leaf net of its own, and the buffers on the
+# way to it that drive nothing else form its private branch. A pin that lands
+# outside the window has each buffer of its branch tried in every size of
+# sram_branch_cells, and keeps the one change that brings it nearest the aim.
+# A second pass takes the pins that a change on a shared branch moved out.
+# The buffers of every branch are then kept from the repair.
+# A net is private to SRAM clocks when it feeds one buffer of the branch or
+# only SRAM clock pins.
+proc private {net} {
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        incr buffers
+        if {$buffers > 1 || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+proc branch_of {iterm} {
+    set branch {}
+    set net [$iterm getNet]
+    while {[private $net]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        lappend branch $buffer
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $branch
+}
+proc retune {iterm} {
+    global db sram_aim sram_branch_cells
+    set best ""
+    set best_error [expr {abs([early_of $iterm] - $sram_aim)}]
+    foreach buffer [branch_of $iterm] {
+        set original [$buffer getMaster]
+        foreach master $sram_branch_cells {
+            $buffer swapMaster [$db findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs([early_of $iterm] - $sram_aim)}]
+            if {$error < $best_error} {
+                set best [list $buffer $master]
+                set best_error $error
+            }
+        }
+        $buffer swapMaster $original
+    }
+    if {$best ne ""} {
+        lassign $best buffer master
+        $buffer swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -placement
+}
+set db [ord::get_db]
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach iterm $sram_clock_pins {
+        set early [early_of $iterm]
+        if {$early < [lindex $sram_tune_window 0] || $early > [lindex $sram_tune_window 1]} {
+            retune $iterm
+        }
+    }
+}
+foreach iterm $sram_clock_pins {
+    foreach buffer [branch_of $iterm] {
+        $buffer setDoNotTouch 1
+    }
+}
+
 proc report_sram {stage} {
     global sram_clock_pins
     foreach iterm $sram_clock_pins {

@@ -62,11 +62,19 @@ set clock_wire_layer M5
 # The tree takes SLVT buffers, about 3,000 of some 180,000 cells, to keep its
 # insertion delay under 350 ps; LVT buffers gave 348 ps before routing.
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_cluster_size 24
-set cts_cluster_diameter 40
-# The tree lands the SRAM pins a little late of their aim on average.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Clusters of 48 sinks took about 13 ps off the insertion delay against 24
+# or 32 (run 05).
+set cts_cluster_size 48
+set cts_cluster_diameter 50
+# SRAM clock pins: the plan's window is 30 to 40 ps ahead of the launching
+# registers. Routing moved them about 2 ps further ahead (run 05), so the
+# tree aims at 33 ps and retunes any pin outside 31 to 37 ps. The tree lands
+# the pins a little late of their aim on average, hence the lead.
+set sram_aim 33.0
+set sram_tune_window {31.0 37.0}
 set sram_tree_lead 3.0
+set sram_branch_cells {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
