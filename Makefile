@@ -16,7 +16,7 @@ SETUP := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 TIMED := flow/timing.tcl constraints/func.sdc
 NETLIST := $(FLOW)/synth/lira.synth.v
 
-.PHONY: all synth floorplan global place cts route final views signoff scan-shift reset-x-rtl reset-x early check-floorplan equivalence clean FORCE ci ci-function ci-flow model-check picture
+.PHONY: all synth floorplan global place cts route final views signoff clock-arrival check-targets scan-shift reset-x-rtl reset-x early check-floorplan equivalence clean FORCE ci ci-function ci-flow model-check picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -162,10 +162,10 @@ equivalence: $(FLOW)/$(EQ_STAGE).odb
 	$(EQUIVALENCE_JOB) --stage $(EQ_STAGE) --build $(FLOW) --platform $(PLATFORM_DIR) \
 		--threads $(THREADS) --reference "$(REFERENCE)" --rtl "$(RTL)" --run "$(EQUIVALENCE)"
 
-# picture of the placed layout for the README
-picture: $(FLOW)/detail.odb
-	PICTURE_DEF=$(FLOW)/detail.def PICTURE_PNG=$(FLOW)/picture.png $(VIEWER) flow/picture.tcl
-	convert $(FLOW)/picture.png -resize 720x -colors 64 doc/layout_placed.png
+# picture of the routed layout for the README
+picture: $(FINAL)/lira.odb
+	PICTURE_DEF=$(FINAL)/lira.def PICTURE_PNG=$(FLOW)/picture.png $(VIEWER) flow/picture.tcl
+	convert $(FLOW)/picture.png -resize 720x -colors 64 doc/layout.png
 
 # Scan shift and four-state reset simulations
 # The placed netlist by default; make signoff gives the routed one.
@@ -213,6 +213,48 @@ reset-x-rtl:
 reset-x: reset-x-rtl $(FLOW)/detail.odb
 	$(RESET_X) --netlist $(SIM_NETLIST) --work $(SIM_BUILD)/reset_x_netlist
 
+# Clock arrivals and the targets that sign-off does not measure
+# The report runs on the database named by TARGETS_DB, the final one unless
+# told otherwise (make check-targets TARGETS_DB=build/flow/cts.odb), and reads
+# the DEF and, where there is one, the SPEF beside it. Each corner is one run.
+
+TARGETS_DB ?= $(FINAL)/lira.odb
+REPORTS := $(BUILD)/reports/$(notdir $(basename $(TARGETS_DB)))
+TARGETS_DEF = $(basename $(TARGETS_DB)).def
+
+$(REPORTS)/clock_arrival.%.figures.txt: $(TARGETS_DB) scripts/clock_arrival.tcl $(SETUP) $(TIMED)
+	@mkdir -p $(REPORTS)
+	@rm -f $@ $(REPORTS)/clock_arrival.$*.rpt
+	@spef=$(basename $(TARGETS_DB)).spef; test -f $$spef || spef=; \
+	start=$$(date +%s); \
+	if REPORT_DEF=$(TARGETS_DEF) REPORT_SPEF=$$spef REPORT_CORNER=$* REPORT_OUT=$(REPORTS)/clock_arrival.$* \
+		$(ROUTER) scripts/clock_arrival.tcl > $(REPORTS)/clock_arrival.$*.log 2>&1; then \
+		echo "clock arrival $* $$(( $$(date +%s) - start )) s, see $(REPORTS)/clock_arrival.$*.rpt"; \
+	else \
+		tail -20 $(REPORTS)/clock_arrival.$*.log; echo "clock arrival $* failed"; exit 1; \
+	fi
+
+clock-arrival: $(REPORTS)/clock_arrival.slow.figures.txt $(REPORTS)/clock_arrival.fast.figures.txt
+
+TARGETS_CHECK = python3 scripts/check_targets.py \
+	--figures $(REPORTS)/clock_arrival.slow.figures.txt --figures $(REPORTS)/clock_arrival.fast.figures.txt \
+	--floorplan-def $(FLOW)/floorplan.def --def $(TARGETS_DEF) --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+# The broken inputs run first, so that they are seen to fail whatever the
+# verdict on the design below.
+check-targets: clock-arrival
+	@for edits in tests/cases/targets_bad/*.edits; do \
+		expected=$$(head -1 $$edits | sed 's/^# fails: //'); \
+		if $(TARGETS_CHECK) --edits $$edits > $(REPORTS)/bad.log 2>&1; then \
+			echo "FAIL $$edits: the check passed a broken input"; exit 1; \
+		elif grep -q "^FAIL $$expected" $(REPORTS)/bad.log; then \
+			echo "PASS $$edits fails on $$expected"; \
+		else \
+			cat $(REPORTS)/bad.log; echo "FAIL $$edits: no FAIL on $$expected"; exit 1; \
+		fi; \
+	done
+	$(TARGETS_CHECK)
+
 # Sign-off
 # Every stage to GDS and the hand-off views, then the project's own checks
 # on the routed design and the sign-off command. Each check runs even where
@@ -220,7 +262,7 @@ reset-x: reset-x-rtl $(FLOW)/detail.odb
 SIGNOFF_RUN_CORES ?= 2
 signoff: views
 	@failed=""; \
-	for check in scan-shift reset-x check-floorplan; do \
+	for check in scan-shift reset-x check-floorplan check-targets; do \
 		$(MAKE) $$check SIM_NETLIST=$(FINAL)/lira.v || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/lira.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
