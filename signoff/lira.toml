@@ -111,6 +111,22 @@ output_ns = [0.0, 0.561]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Latches and unread inputs of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts between clock-gated branches of a chain; transparent while the clock is low, they hold the bit for the next branch, and the scan shift simulation flushes every chain through them"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_data[21]", "cand_data[22]", "cand_data[23]", "cand_data[24]", "cand_data[25]", "cand_data[26]", "cand_data[27]", "cand_data[28]", "cand_data[29]", "cand_data[30]", "cand_data[31]", "cand_data[32]", "cand_data[33]", "cand_data[34]", "cand_data[35]", "cand_data[36]", "cand_data[37]", "cand_data[38]"]
+reason = "candidate slots 3 to 5: with LANES = 3 only slots 0 to 2 are read, and the candidate word keeps six slots for every lane count"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no APB register has a field above bit 11, so the upper write data is never read"
+
 # Coverage: branches that no input reaches, and one that the lane count
 # switches off. A text matches every point on its line.
 
