@@ -16,7 +16,7 @@ SETUP := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 TIMED := flow/timing.tcl constraints/func.sdc
 NETLIST := $(FLOW)/synth/lira.synth.v
 
-.PHONY: all synth floorplan global place cts route final views signoff clock-arrival check-targets scan-shift reset-x-rtl reset-x early check-floorplan equivalence clean FORCE ci ci-function ci-flow model-check picture
+.PHONY: all synth floorplan global place cts route eco final views signoff clock-arrival check-targets scan-shift reset-x-rtl reset-x early check-floorplan equivalence clean FORCE ci ci-function ci-flow model-check picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -27,6 +27,7 @@ global: $(FLOW)/global.odb
 place: $(FLOW)/detail.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FINAL)/lira.odb
 
 # Content sums
@@ -54,11 +55,13 @@ $(SUMS)/scan_stitch.sum: $(SUMS)/global.sum flow/scan_stitch.tcl $(SETUP) FORCE
 	$(content_sum)
 $(SUMS)/detail.sum: $(SUMS)/scan_stitch.sum flow/detail.tcl flow/report.tcl $(SETUP) $(TIMED) FORCE
 	$(content_sum)
-$(SUMS)/cts.sum: $(SUMS)/detail.sum flow/cts.tcl flow/report.tcl $(SETUP) $(TIMED) FORCE
+$(SUMS)/cts.sum: $(SUMS)/detail.sum flow/cts.tcl flow/sram_clocks.tcl flow/report.tcl $(SETUP) $(TIMED) FORCE
 	$(content_sum)
 $(SUMS)/route.sum: $(SUMS)/cts.sum flow/route.tcl flow/report.tcl $(SETUP) $(TIMED) FORCE
 	$(content_sum)
-$(SUMS)/final.sum: $(SUMS)/route.sum flow/final.tcl flow/report.tcl scripts/def_to_gds.py $(SETUP) $(TIMED) FORCE
+$(SUMS)/eco.sum: $(SUMS)/route.sum flow/eco.tcl flow/sram_clocks.tcl $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+$(SUMS)/final.sum: $(SUMS)/eco.sum flow/final.tcl flow/report.tcl scripts/def_to_gds.py $(SETUP) $(TIMED) FORCE
 	$(content_sum)
 
 # Stages
@@ -110,10 +113,15 @@ $(FLOW)/route.odb: $(SUMS)/route.sum | $(FLOW)/cts.odb
 	$(call run_stage,route,FLOW_IN=$(FLOW)/cts.odb FLOW_OUT=$@ $(ROUTER) flow/route.tcl)
 	@grep -h "^figure\|corner\|^worst" $(FLOW)/route.log
 
+# ECO on the routed database
+$(FLOW)/eco.odb: $(SUMS)/eco.sum | $(FLOW)/route.odb
+	$(call run_stage,eco,FLOW_IN=$(FLOW)/route.odb FLOW_OUT=$@ $(ROUTER) flow/eco.tcl)
+	@grep -h "^eco\|^worst" $(FLOW)/eco.log
+
 # final views and the GDS, merged from the DEF and the kit's cell layouts
-$(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/route.odb
+$(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 	@mkdir -p $(FINAL)
-	$(call run_stage,final,FLOW_IN=$(FLOW)/route.odb FLOW_OUT=$@ $(ROUTER) flow/final.tcl)
+	$(call run_stage,final,FLOW_IN=$(FLOW)/eco.odb FLOW_OUT=$@ $(ROUTER) flow/final.tcl)
 	@grep -h "^figure\|corner\|^worst" $(FLOW)/final.log
 	$(call run_stage,gds,$(PYTHON) scripts/def_to_gds.py --def $(FINAL)/lira.def --platform $(PLATFORM_DIR) \
 		$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(master).lef) \

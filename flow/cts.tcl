@@ -11,38 +11,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-proc location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list $x $y
-}
-proc sta_pin {iterm} {
-    get_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 # SRAM clock pins
 # The clock plan has every SRAM clocked 30 to 40 ps ahead of the registers
 # that launch into it, so that its hold needs few buffers. Each SRAM clock
 # pin gets a negative latency, which the tree builder builds as skew
 # against the registers around it, and is then set right by hand.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-        lappend sram_clock_pins $iterm
-    }
-}
+source flow/sram_clocks.tcl
 puts "sram clock pins: [llength $sram_clock_pins]"
 
 proc build_tree {latencies} {
@@ -59,108 +33,24 @@ proc build_tree {latencies} {
     estimate_parasitics -placement
 }
 
-# launching registers of each SRAM
-# The mean clock arrival at the registers whose data reach the macro's
-# inputs, through any logic, is the reference for its clock pin.
-proc launch_arrival {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] in {clk wclk rclk}} continue
-        if {[$iterm getNet] eq "NULL"} continue
-        lappend inputs [sta_pin $iterm]
-    }
-    set total 0.0
-    set count 0
-    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-        if {![get_property $start is_register_clock]} continue
-        if {[string match fake* [get_property [get_property $start instance] ref_name]]} continue
-        set time [arrival $start]
-        if {![string is double -strict $time] || $time < -1e6} continue
-        set total [expr {$total + $time}]
-        incr count
-    }
-    if {$count == 0} {
-        error "cts: no register launches into [$inst getName]"
-    }
-    list [expr {$total / $count}] $count
-}
-
 # tree
 build_tree [lmap iterm $sram_clock_pins { expr {-$sram_aim - $sram_tree_lead} }]
-set launch_means {}
-foreach iterm $sram_clock_pins {
-    set name [[$iterm getInst] getName]
-    if {![dict exists $launch_means $name]} {
-        dict set launch_means $name [lindex [launch_arrival [$iterm getInst]] 0]
-    }
-}
-proc early_of {iterm} {
-    global launch_means
-    expr {[dict get $launch_means [[$iterm getInst] getName]] - [arrival [sta_pin $iterm]]}
-}
+measure_launch
 
 # SRAM pins outside the window
 # The tree gives each SRAM pin a leaf net of its own, and the buffers on the
 # way to it that drive nothing else form its private branch. A pin that lands
-# outside the window has each buffer of its branch tried in every size of
-# sram_branch_cells, and keeps the one change that brings it nearest the aim.
-# A second pass takes the pins that a change on a shared branch moved out.
-# The buffers of every branch are then kept from the repair.
-# A net is private to SRAM clocks when it feeds one buffer of the branch or
-# only SRAM clock pins.
-proc private {net} {
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        incr buffers
-        if {$buffers > 1 || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
-    }
-    return 1
+# outside the tuning window has each buffer of its branch tried in every size
+# of sram_branch_cells. A second pass takes the pins that a change on a
+# shared branch moved out. Every branch is then kept from the repair.
+proc branch_cells {buffer} {
+    global sram_branch_cells
+    return $sram_branch_cells
 }
-proc branch_of {iterm} {
-    set branch {}
-    set net [$iterm getNet]
-    while {[private $net]} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set buffer [$driver getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} break
-        lappend branch $buffer
-        set net [[$buffer findITerm A] getNet]
-    }
-    return $branch
-}
-proc retune {iterm} {
-    global db sram_aim sram_branch_cells
-    set best ""
-    set best_error [expr {abs([early_of $iterm] - $sram_aim)}]
-    foreach buffer [branch_of $iterm] {
-        set original [$buffer getMaster]
-        foreach master $sram_branch_cells {
-            $buffer swapMaster [$db findMaster $master]
-            estimate_parasitics -placement
-            set error [expr {abs([early_of $iterm] - $sram_aim)}]
-            if {$error < $best_error} {
-                set best [list $buffer $master]
-                set best_error $error
-            }
-        }
-        $buffer swapMaster $original
-    }
-    if {$best ne ""} {
-        lassign $best buffer master
-        $buffer swapMaster [$db findMaster $master]
-    }
-    estimate_parasitics -placement
-}
-set db [ord::get_db]
 for {set pass 0} {$pass < 2} {incr pass} {
     foreach iterm $sram_clock_pins {
-        set early [early_of $iterm]
-        if {$early < [lindex $sram_tune_window 0] || $early > [lindex $sram_tune_window 1]} {
-            retune $iterm
+        if {[outside $iterm $sram_tune_window]} {
+            retune $iterm $sram_aim {estimate_parasitics -placement} branch_cells
         }
     }
 }
@@ -170,13 +60,6 @@ foreach iterm $sram_clock_pins {
     }
 }
 
-proc report_sram {stage} {
-    global sram_clock_pins
-    foreach iterm $sram_clock_pins {
-        puts [format "sram %s %s/%s: %.1f ps before its launching registers" $stage \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [early_of $iterm]]
-    }
-}
 report_sram tree
 
 # repair at both corners
