@@ -98,11 +98,8 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0 [get_ports presetn]
 # Both resets are asynchronous at the pins and enter two-stage synchronizers,
-# so only a bound on the wire into the registers is timed, with no hold check.
-# The reset also closes the ready and valid outputs on its way in; that path
-# is an ordinary one between the encoder core's registers and is timed
-# against the port budgets instead.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
+# so only a bound on the wire into the first stage is timed, with no hold check.
+set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # No hold check on the asynchronous resets, see above.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -11,6 +11,21 @@ set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 proc snap {value step} { expr {round(floor($value / $step + 1e-6)) * $step} }
 
+# reset bypass
+# The test-mode bypass of each reset synchronizer is built of kit cells in
+# the RTL, so that test_mode held at 0 cuts the port reset off at its first
+# gate. Repair must not merge them into other logic.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[regexp {_reset\.u_(reset_invert|mode_invert|bypass|synchronized|select)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+if {$kept != 10} {
+    error "floorplan: $kept reset bypass cells found, 10 expected"
+}
+
 # outline
 # The core was sized at RTL freeze from the synthesized cells and the SRAMs
 # at the starting utilization, as a rectangle of the planned aspect ratio,

@@ -63,7 +63,15 @@ def main():
                 if applied.returncode:
                     raise ValueError("the patch does not apply: " + applied.stdout.strip())
                 rtl = [copy / path.relative_to(root) for path in rtl]
-            sources = [*rtl, *models]
+            # kit cells that the RTL instantiates, the clock gate aside, which has its own model
+            masters = set()
+            for path in rtl:
+                masters |= set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:SL|L|R))\s+\w+\s*\(", path.read_text(), re.M))
+            masters -= {name[:-3] for name in MODEL_FILES}
+            missing = write_cell_models(args.platform, masters, work / "cells.v")
+            if missing:
+                raise ValueError("no model for %s" % ", ".join(missing))
+            sources = [work / "cells.v", *rtl, *models]
     except (OSError, ValueError, KeyError) as error:
         print("FAIL read: %s" % error)
         return 2
