@@ -37,11 +37,23 @@ proc build_tree {latencies} {
 build_tree [lmap iterm $sram_clock_pins { expr {-$sram_aim - $sram_tree_lead} }]
 measure_launch
 
+# LVT branches
+# Every buffer of an SRAM branch takes the LVT flavour of its cell, the middle
+# one, so that the ECO after routing can move a pin either way by a flavour
+# swap, with no new wires.
+set db [ord::get_db]
+foreach iterm $sram_clock_pins {
+    foreach buffer [branch_of $iterm] {
+        $buffer swapMaster [$db findMaster [flavour [[$buffer getMaster] getName] L]]
+    }
+}
+estimate_parasitics -placement
+
 # SRAM pins outside the window
 # The tree gives each SRAM pin a leaf net of its own, and the buffers on the
 # way to it that drive nothing else form its private branch. A pin that lands
-# outside the tuning window has each buffer of its branch tried in every size
-# of sram_branch_cells. A second pass takes the pins that a change on a
+# outside the tuning window has each buffer of its branch tried in every LVT
+# size of sram_branch_cells. A second pass takes the pins that a change on a
 # shared branch moved out. Every branch is then kept from the repair.
 proc branch_cells {buffer} {
     global sram_branch_cells

@@ -19,16 +19,15 @@ measure_launch
 report_sram routed
 
 # Vt swaps on the branches
-# Routing moves the SRAM pins by up to 12 ps against their launching
-# registers. A pin outside the window has the buffers of its private branch
-# tried in the other flavours of the same cell, which share its footprint
-# and pins, so no wire changes and the extracted parasitics still hold.
+# Routing moves the SRAM pins by up to 12 ps either way against their
+# launching registers. A pin outside the window has the buffers of its
+# private branch tried in the other flavours of the same cell, which share
+# its footprint and pins, so no wire changes and the extracted parasitics
+# still hold. The branches are LVT, so SLVT speeds a pin up and RVT slows it
+# down.
 proc flavours {buffer} {
     set name [[$buffer getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavour]} {
-        return {}
-    }
-    lmap tag {SL L R} { expr {"${base}_ASAP7_75t_$tag"} }
+    lmap tag {SL L R} { flavour $name $tag }
 }
 set swaps 0
 foreach iterm $sram_clock_pins {

@@ -68,19 +68,18 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx
 set cts_cluster_size 48
 set cts_cluster_diameter 50
 # SRAM clock pins: the plan's window is 30 to 40 ps ahead of the launching
-# registers. Routing moved the north row's pins 4 to 12 ps further ahead and
-# the checkpoints' 1.5 ps back (run 05). The ECO on the routed design swaps
-# flavours, and most branch buffers are SLVT already, so it can slow a pin
-# down but seldom speed one up. The tree therefore aims at 36 ps and
-# retunes any pin outside 34 to 38 ps. The tree lands the pins a little late
-# of their aim on average, hence the lead.
-set sram_aim 36.0
-set sram_tune_window {34.0 38.0}
+# registers. Routing moved pins by up to 12 ps either way (run 05), so the
+# tree aims at the window's centre and retunes any pin outside 33 to 37 ps,
+# and the ECO on the routed design sets the rest by flavour swaps on their
+# LVT branches. The tree lands the pins a little late of their aim on
+# average, hence the lead.
+set sram_aim 35.0
+set sram_tune_window {33.0 37.0}
 set sram_tree_lead 3.0
 # The ECO on the routed design holds the pins to the plan's window itself,
 # with half a ps to spare at each end.
 set sram_eco_window {30.5 39.5}
-set sram_branch_cells {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set sram_branch_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

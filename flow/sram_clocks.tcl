@@ -130,3 +130,11 @@ proc retune {iterm aim update choices} {
     }
     {*}$update
 }
+
+# the same cell in another flavour: SL, L or R
+proc flavour {master tag} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base old]} {
+        return ""
+    }
+    return ${base}_ASAP7_75t_$tag
+}
