@@ -111,6 +111,37 @@ output_ns = [0.0, 0.561]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Crossings between clk and pclk, and the reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin enters its own two-stage synchronizer, both edges taken on the domain's clock; test_mode, held at 0 in this mode, keeps the bypass cells shut"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so that either reset clears both ends of every crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable", "u_sequencer.status_enabled", "u_sequencer.open", "u_sequencer.status_busy", "u_cdc.u_decision_count.request", "u_cdc.u_decision_count.acknowledge", "u_cdc.g_event[*].u_event.source_toggle", "u_cdc.g_event[*].u_event.destination_toggle"]
+modes = ["func"]
+reason = "levels on two-flop synchronizers: CTRL.ENABLE into the core, the three STATUS bits to APB, the request and acknowledge of the CU_COUNT snapshot, and the event toggles with their acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.pic_width", "u_apb_regs.pic_height", "u_apb_regs.slice_qp_written"]
+modes = ["func"]
+reason = "configuration, written only while CTRL.ENABLE is 0 and copied into the core once, in the cycle after the synchronized enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_decision_count.captured"]
+modes = ["func"]
+reason = "the CU_COUNT snapshot is held from the request until the acknowledge and is taken on APB when the synchronized request arrives"
+
 # Latches and unread inputs of the final netlist
 [[allow]]
 what = "latch"
