@@ -125,3 +125,34 @@ domains. In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 reset synchronizers so that the reset pins reach the flops directly. In
 operation ``test_mode``, ``scan_en`` and ``scan_in`` must be 0. The chain
 lengths, and which chain is on ``pclk``, come with the netlist.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed database into
+``build/views``:
+
+==================  ==========================================================
+File                Content
+==================  ==========================================================
+``lira.gds``        the layout, merged from the routed DEF and the kit's cell
+                    layouts; the SRAM cells are empty, since the kit has no
+                    layout for them
+``lira.lef``        the abstract, with every pin in the order of the plan
+``lira_slow.lib``   timing model at the slow corner (SS, 0.63 V, 100 C)
+``lira_fast.lib``   timing model at the fast corner
+``lira.v``          the routed netlist
+``lira.spef``       its extracted parasitics
+``lira.def``        the routed design
+``func.sdc``,       the constraints of both modes
+``shift.sdc``
+==================  ==========================================================
+
+The timing models are written from the functional constraints without the
+driving cell, which would otherwise be counted into every arc, and each corner
+in a session of its own, so that the fast model keeps the fast clock-to-output
+delays. Every arc through an SRAM rests on its typical-only view and is an
+estimate. The constraints read the helper of the sign-off tool,
+``/opt/signoff/sdc.tcl``, for the mean clock arrival at the registers. Where
+the encoder core's tools lack it, the port delays can be given against the
+clock with the latency of the clock-arrival report added.

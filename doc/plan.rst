@@ -725,10 +725,12 @@ width, sqrt(58,520 x 1.8)                  325 um
 height, 58,520 / 325                       180 um
 =========================================  ==================
 
-The floorplan script computes the outline from the synthesized area. At 3
-lanes (run ``02_lanes``) synthesis gives 24,779 um2 of cells and the macros
-19,427 um2, so the core is 44,206 / 0.52 = 85,081 um2, 390.96 x 217.62 um
-(1.80:1), in a die of 395.28 x 221.94 um. The outline is not frozen yet.
+At 3 lanes (run ``02_lanes``) synthesis gives 24,779 um2 of cells and the
+macros 19,427 um2, so the core is 44,206 / 0.52 = 85,081 um2, 390.96 x 217.62
+um (1.80:1), in a die of 395.28 x 221.94 um with a 2.16 um margin. The outline
+was fixed at these dimensions at RTL freeze and is set in the flow's settings.
+The floorplan stage stops if a later netlist fills the fixed core at more than
+one point away from 52%.
 
 Macro row
 ~~~~~~~~~
@@ -767,8 +769,11 @@ the west edge.
 The lanes fill the band between the macros and the port registers, with the
 hub at the centre so that the winner's set travels at most half the width.
 The reference builder, sequencer and residual generator sit under the source
-banks. The output FIFO's F0 and F1 face each other just north of the ``res_``
-port registers.
+banks. The output FIFO's F0 and F1 stand side by side just north of the
+``res_`` port registers, both with their pins to the west. A register file is
+8.36 um wide, no multiple of the 54 nm site, so a mirrored one puts its pin
+edge off the track grid, and the router left 470 spacing faults at those pins
+in the first routed run (``runs/05_clock_tree_and_route.rst``).
 
 ::
 
@@ -779,7 +784,7 @@ port registers.
    |     reference builder       sequencer       residual generator              |
    | APB                                                                         |
    |       lane 0        lane 1         hub         lane 2        lane 3         |
-   | test                                             F0> <F1                    |
+   | test                                             <F0 <F1                    |
    |  src_ registers   cand_ registers   clk   res_ registers   dec_ registers   |
    +-----------------------------------------------------------------------------+
       src_ ..........  cand_ .........  clk rst_n  res_ ...........  dec_ .....
@@ -814,6 +819,18 @@ spread evenly along the edge. The south edge carries 362 pins, about one every
        ``prdata[31]``, ``pready``, ``pslverr``, ``irq``, ``test_mode``,
        ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
        ``scan_out[15]``
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ``1ba6140``. That commit made the last two
+changes that the first full pass called for, both from the crossing search of
+the first sign-off run (``runs/06_first_signoff.rst``): the test-mode bypass
+of each reset synchronizer is built of kit cells, so that case analysis cuts
+the reset pin off in functional mode, and ``STATUS.ENABLED`` comes from a
+register of its own before its synchronizer. The outline is fixed with the
+RTL at 390.96 x 217.62 um of core. A later RTL change needs a reason from a
+report, a review or a failing test, and its run record names that reason.
 
 Power grid and IR
 -----------------
@@ -868,6 +885,17 @@ One tree carries ``clk`` from its pin near the centre of the south edge to
 every register and to the clock pins of all 15 macros. The SRAM clock pins
 hang on the register tree rather than on a macro tree of their own, and are
 balanced to arrive 30 to 40 ps before the registers that launch into them.
+The clock-tree stage sets a negative latency on each SRAM clock pin before
+the tree is built, and the tree builder turns that latency into an early
+branch of the register tree, with a leaf net of its own for each pin. The
+builder lands a pin within about 10 ps of its aim, so the stage then times
+each pin against the mean arrival of its launching registers and resizes one
+buffer of the pin's private branch where the pin lies outside 34 to 38 ps.
+Routing moves the pins of the north row 4 to 12 ps further ahead, and an ECO
+on the routed design, on extracted parasitics, swaps a branch buffer to a
+slower flavour of the same footprint wherever a pin lies outside 30.5 to
+39.5 ps. The tree aims at 36 ps, late in the window, because the ECO can slow
+a pin down without rerouting but seldom speed one up.
 
 The reason is hold at the SRAM inputs. The typical-only SRAM view asks for
 50 ps of hold, and with the 8 ps hold uncertainty an input path needs 58 ps
