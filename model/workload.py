@@ -966,6 +966,22 @@ Case           Segments  CTUs   CUs       Contents
 =============  ========  =====  ========  =======================================================
 {table}
 =============  ========  =====  ========  =======================================================
+
+Bad inputs
+----------
+
+Four more folders are written by hand, not by the generator. Each file is a
+bad input that one of the project's own checks must fail on, and its first
+line names the failure that it must show.
+
+=====================  ==========================================================
+Folder                 Check that must fail on each file
+=====================  ==========================================================
+``floorplan_bad``      floorplan and scan check (``make check-floorplan``)
+``scan_bad``           scan shift simulation (``make scan-shift``)
+``reset_x_bad``        four-state reset check on the RTL (``make reset-x-rtl``)
+``targets_bad``        clock-arrival and target check (``make check-targets``)
+=====================  ==========================================================
 """
 
 
