@@ -131,9 +131,10 @@ $(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 # The timing models come from a copy of the constraints without the driving
 # cell, which would otherwise be counted into every arc of the model.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/lira_slow.lib $(VIEWS)/lira_fast.lib
+views: $(VIEWS)/lira_slow.lib $(VIEWS)/lira_fast.lib clock-arrival
 	cp $(FINAL)/lira.gds $(FINAL)/lira.def $(FINAL)/lira.v $(FINAL)/lira.spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(REPORTS)/clock_arrival.slow.rpt $(REPORTS)/clock_arrival.fast.rpt $(VIEWS)/
 	@ls -l $(VIEWS)
 
 $(VIEWS)/lira_%.lib: $(FINAL)/lira.odb flow/views.tcl

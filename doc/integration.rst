@@ -146,6 +146,10 @@ File                Content
 ``lira.def``        the routed design
 ``func.sdc``,       the constraints of both modes
 ``shift.sdc``
+``clock_arrival``   the clock-arrival report at each corner (``.slow.rpt``,
+                    ``.fast.rpt``): each SRAM clock pin against the registers
+                    that launch into it and capture from it, the skew, the
+                    insertion delay and the hold-buffer share
 ==================  ==========================================================
 
 The timing models are written from the functional constraints without the
