@@ -156,7 +156,7 @@ The timing models are written from the functional constraints without the
 driving cell, which would otherwise be counted into every arc, and each corner
 in a session of its own, so that the fast model keeps the fast clock-to-output
 delays. Every arc through an SRAM rests on its typical-only view and is an
-estimate. The constraints read the helper of the sign-off tool,
+estimate. The constraints read a procedure of the sign-off tool,
 ``/opt/signoff/sdc.tcl``, for the mean clock arrival at the registers. Where
 the encoder core's tools lack it, the port delays can be given against the
 clock with the latency of the clock-arrival report added.
