@@ -11,6 +11,23 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 
+# clock gates
+# The RTL instantiates the kit's smallest gate, and a lane register sits
+# behind two of them. Each takes the stronger SLVT cell before the tree is
+# built, so that the tree is balanced on the delays that it will have.
+set db [ord::get_db]
+set gate_master [$db findMaster $clock_gate_cell]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "clock gates: $gates of $clock_gate_cell"
+detailed_placement
+check_placement
+
 # SRAM clock pins
 # The clock plan has every SRAM clocked 30 to 40 ps ahead of the registers
 # that launch into it, so that its hold needs few buffers. Each SRAM clock

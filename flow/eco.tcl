@@ -19,7 +19,7 @@ measure_launch
 report_sram routed
 
 # Vt swaps on the branches
-# Routing moves the SRAM pins by up to 12 ps either way against their
+# Routing moves the SRAM pins by up to 16 ps either way against their
 # launching registers. A pin outside the window has the buffers of its
 # private branch tried in the other flavours of the same cell, which share
 # its footprint and pins, so no wire changes and the extracted parasitics
@@ -29,18 +29,100 @@ proc flavours {buffer} {
     set name [[$buffer getMaster] getName]
     lmap tag {SL L R} { flavour $name $tag }
 }
-set swaps 0
+set aim [expr {([lindex $sram_eco_window 0] + [lindex $sram_eco_window 1]) / 2}]
+proc tune_branches {} {
+    global sram_clock_pins sram_eco_window aim
+    set swaps 0
+    foreach iterm $sram_clock_pins {
+        if {[outside $iterm $sram_eco_window]} {
+            set before [lmap buffer [branch_of $iterm] { [$buffer getMaster] getName }]
+            retune $iterm $aim {} flavours
+            set after [lmap buffer [branch_of $iterm] { [$buffer getMaster] getName }]
+            if {$before ne $after} {
+                incr swaps
+            }
+        }
+    }
+    return $swaps
+}
+set swaps [tune_branches]
+
+# shared SRAM buffers
+# Where the tree gives a private branch a single buffer, one swap may not
+# reach the window. The buffers above such a branch that drive SRAM clock
+# pins alone are tried next, in every flavour, and a swap is kept when it
+# brings the pins under that buffer nearer the window as a whole. The
+# private branches are then tuned again.
+proc sram_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        if {![sram_only [[$inst findITerm Y] getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc shared_of {iterm} {
+    set branch [branch_of $iterm]
+    if {![llength $branch]} {
+        return {}
+    }
+    set shared {}
+    set net [[[lindex $branch end] findITerm A] getNet]
+    while {[sram_only $net]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        lappend shared $buffer
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $shared
+}
+proc excess {} {
+    global sram_clock_pins sram_eco_window
+    lassign $sram_eco_window low high
+    set total 0.0
+    foreach iterm $sram_clock_pins {
+        set early [early_of $iterm]
+        set total [expr {$total + max(0.0, $low - $early, $early - $high)}]
+    }
+    return $total
+}
+set db [ord::get_db]
+set shared_swaps 0
 foreach iterm $sram_clock_pins {
-    if {[outside $iterm $sram_eco_window]} {
-        set before [lmap buffer [branch_of $iterm] { [$buffer getMaster] getName }]
-        retune $iterm [expr {([lindex $sram_eco_window 0] + [lindex $sram_eco_window 1]) / 2}] {} flavours
-        set after [lmap buffer [branch_of $iterm] { [$buffer getMaster] getName }]
-        if {$before ne $after} {
-            incr swaps
+    if {![outside $iterm $sram_eco_window]} continue
+    foreach buffer [shared_of $iterm] {
+        set original [$buffer getMaster]
+        set best $original
+        set best_excess [excess]
+        $buffer setDoNotTouch 0
+        foreach master [flavours $buffer] {
+            $buffer swapMaster [$db findMaster $master]
+            set trial [excess]
+            if {$trial < $best_excess - 0.05} {
+                set best [$db findMaster $master]
+                set best_excess $trial
+            }
+        }
+        $buffer swapMaster $best
+        $buffer setDoNotTouch 1
+        if {[$best getName] ne [$original getName]} {
+            incr shared_swaps
+            puts "eco: shared [$buffer getName] [$original getName] to [$best getName]"
         }
     }
 }
-puts "eco: $swaps SRAM branches swapped"
+if {$shared_swaps} {
+    incr swaps [tune_branches]
+}
+puts "eco: $swaps SRAM branches and $shared_swaps shared buffers swapped"
 report_sram eco
 
 report_corners eco

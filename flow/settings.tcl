@@ -51,7 +51,7 @@ set scan_fanout 48
 # placement
 # Repair takes LVT and SLVT logic cells alone. Scan flops, latches and clock
 # gates are placed by the scripts, and RVT serves only the port driver of the
-# constraints and the clock gate cell of the RTL.
+# constraints.
 set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
 
@@ -59,10 +59,13 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_7
 # The clock wires are estimated on M5, where the tree is routed, in place of
 # the platform's average clock wire.
 set clock_wire_layer M5
-# The tree takes SLVT buffers, about 3,000 of some 180,000 cells, to keep its
-# insertion delay under 350 ps; LVT buffers gave 348 ps before routing.
+# The tree takes SLVT buffers, about 2,400 of some 180,000 cells, to keep its
+# insertion delay under 350 ps; LVT buffers gave 348 ps before routing. With
+# BUFx4 and BUFx8 at the leaves and the RTL's ICGx1 gates it reached 353 ps
+# after routing; BUFx12f and BUFx16f alone with ICGx2 gates gave 323 ps (run 08).
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 # Clusters of 48 sinks took about 13 ps off the insertion delay against 24
 # or 32 (run 05).
 set cts_cluster_size 48
