@@ -268,13 +268,15 @@ check-targets: clock-arrival
 # Every stage to GDS and the hand-off views, then the project's own checks
 # on the routed design and the sign-off command. Each check runs even where
 # an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_CORES ?= 2
+SIGNOFF_FLAGS ?=
 signoff: views
 	@failed=""; \
 	for check in scan-shift reset-x check-floorplan check-targets; do \
 		$(MAKE) $$check SIM_NETLIST=$(FINAL)/lira.v || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/lira.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run signoff/lira.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # Continuous integration
