@@ -882,20 +882,30 @@ Clock plan
 ----------
 
 One tree carries ``clk`` from its pin near the centre of the south edge to
-every register and to the clock pins of all 15 macros. The SRAM clock pins
-hang on the register tree rather than on a macro tree of their own, and are
-balanced to arrive 30 to 40 ps before the registers that launch into them.
-The clock-tree stage sets a negative latency on each SRAM clock pin before
-the tree is built, and the tree builder turns that latency into an early
-branch of the register tree, with a leaf net of its own for each pin. The
-builder lands a pin within about 10 ps of its aim, so the stage then times
-each pin against the mean arrival of its launching registers and resizes one
-buffer of the pin's private branch where the pin lies outside 34 to 38 ps.
-Routing moves the pins of the north row 4 to 12 ps further ahead, and an ECO
-on the routed design, on extracted parasitics, swaps a branch buffer to a
-slower flavour of the same footprint wherever a pin lies outside 30.5 to
-39.5 ps. The tree aims at 36 ps, late in the window, because the ECO can slow
-a pin down without rerouting but seldom speed one up.
+every register and to the clock pins of all 15 macros. It is built of the SLVT
+BUFx12f and BUFx16f buffers. A lane register sits behind two clock gates, the
+lane's and its TB buffer line's, so before the tree is built the clock-tree
+stage gives each of the 154 gates the SLVT ICGx2 cell in place of the RTL's
+ICGx1. With the kit's smallest gates and BUFx4 and BUFx8 leaf stages the
+insertion delay was 353 ps after routing (run 07), and with these cells 323 ps
+(run 08), both measured with the 5% late derate.
+
+The SRAM clock pins hang on the register tree rather than on a macro tree of
+their own, and are balanced to arrive 30 to 40 ps before the registers that
+launch into them. The stage sets a negative latency on each SRAM clock pin
+before the tree is built, and the tree builder turns that latency into an
+early branch of the register tree, with a leaf net of its own for each pin.
+The builder lands a pin within about 10 ps of its aim, so the stage then
+times each pin against the mean arrival of its launching registers and
+resizes the buffers of the pin's private branch where the pin lies outside 33
+to 37 ps. The aim is the window's centre, 35 ps, with a lead of 3 ps because
+the builder lands pins a little late on average. Routing moves the pins by
+up to 16 ps, and an ECO on the routed design, on extracted parasitics, swaps
+branch buffers between the SLVT, LVT and RVT flavours of the same footprint
+wherever a pin lies outside 30.5 to 39.5 ps. Such a swap changes no wire.
+Where a branch is a single buffer and one swap is not enough, the ECO also
+swaps the buffers above it that drive SRAM clock pins alone, and keeps a swap
+only when the pins under that buffer come nearer the window together.
 
 The reason is hold at the SRAM inputs. The typical-only SRAM view asks for
 50 ps of hold, and with the 8 ps hold uncertainty an input path needs 58 ps

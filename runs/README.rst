@@ -10,15 +10,16 @@ faults after detailed routing. Every figure through an SRAM rests on its
 typical-only view and is an estimate. A dash means that the stage was not
 reached. The record of each run is the file of the same name.
 
-===========================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
-Run                          LANES  Stage reached     WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Cells    Area (um2)
-===========================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
-``01_first_synthesis``       4      detail placement  -52.7     -1,796    --    --        --   243,557  36,385
-``02_lanes``                 3      detail placement  +56.1     0         --    --        --   181,416  28,365
-``04_scan_budgets``          3      detail placement  +44.9     0         --    --        --   181,435  28,367
-``05_clock_tree_and_route``  3      GDS               +24.8     0         +5.9  30        0    186,932  29,160
-``07_release``               3      GDS, sign-off     +40.4     0         +5.5  44        0    183,034  28,920
-===========================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
+==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
+Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Cells    Area (um2)
+==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
+``01_first_synthesis``          4      detail placement  -52.7     -1,796    --    --        --   243,557  36,385
+``02_lanes``                    3      detail placement  +56.1     0         --    --        --   181,416  28,365
+``04_scan_budgets``             3      detail placement  +44.9     0         --    --        --   181,435  28,367
+``05_clock_tree_and_route``     3      GDS               +24.8     0         +5.9  30        0    186,932  29,160
+``07_release``                  3      GDS, sign-off     +40.4     0         +5.5  44        0    183,034  28,920
+``08_clock_gates_and_bench``    3      GDS               +37.0     0         +6.9  65        0    183,281  29,073
+==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
 latches, the ``scan_en`` tree, the clock tree and repair and hold buffers
