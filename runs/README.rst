@@ -19,6 +19,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``05_clock_tree_and_route``     3      GDS               +24.8     0         +5.9  30        0    186,932  29,160
 ``07_release``                  3      GDS, sign-off     +40.4     0         +5.5  44        0    183,034  28,920
 ``08_clock_gates_and_bench``    3      GDS               +37.0     0         +6.9  65        0    183,281  29,073
+``09_release``                  3      GDS, sign-off     +37.0     0         +6.9  65        0    183,281  29,073
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -26,3 +27,5 @@ latches, the ``scan_en`` tree, the clock tree and repair and hold buffers
 included, SRAMs, taps, fillers and decaps excluded). The bench and mutant
 runs are recorded in ``03_bench_and_mutants.rst``, and the first sign-off
 run, which stopped before its timing checks, in ``06_first_signoff.rst``.
+Run 09 is the first complete sign-off run, and ``signoff.csv`` holds the
+figures that it recorded, against which later runs are held.
