@@ -62,7 +62,10 @@ typical and fast corners among them. Two items are open, both listed with
 their figures in `signoff/pending`: the static drop on VDD, 2.90% against
 2.5% at a pair of clock buffers in the channel between the line buffer and
 the first source bank, and the size, which exceeds the plan's estimate
-(`runs/02_lanes.rst`). Every target of the project's own checks is met. The
+(`runs/02_lanes.rst`). A grid with the M5 straps at half the pitch brought
+the drop to 2.26% in a trial (`runs/10_m5_grid_trial.rst`), but moved the
+placement and left the clock tree at 350.4 ps, so the flow keeps the grid of
+run 09 until a channel-only change is tried. Every target of the project's own checks is met. The
 hold, power and IR figures rest on the typical-only SRAM views and the SRAMs'
 stated power, and are estimates.
 
