@@ -134,6 +134,27 @@ CU would carry a wrong context 6 in its set, and that could show at the ports
 once its 8x8 split won. The bench cannot set that start state, because it
 does not reach inside the design.
 
+Source writer beat flag (16 of run 14)
+--------------------------------------
+
+Run 14's mutant check drew a new survivor in ``rtl/lira_src_writer.sv``:
+``beat_valid`` held at 0. The flag is 1 in the cycle after a beat is taken,
+and its only reader is ``holding``, which feeds ``STATUS.BUSY``. The other
+terms of ``holding`` are already 1 in every such cycle, so the mutant is
+equivalent to the design. A beat is taken only while ``src_ready`` is 1,
+which needs the port register set, no reset and no abort, and the register
+is set only for a next state of ``FILL_SOURCE`` or ``FILL_RELOAD``. The
+cycle after a beat is then one of three kinds:
+
+- a source beat other than the CTU's last: ``accept_count`` has moved off 0;
+- the CTU's last source beat: the state has moved to ``FILL_DECODE``;
+- a reload beat: the state is ``FILL_RELOAD`` or ``FILL_CLOSE``.
+
+In each case ``holding`` is 1 with or without the flag, and in every other
+cycle the flag is 0 in both. No sequence at the ports, ``STATUS`` included,
+can tell the mutant from the design, and no test was written. We reasoned
+this from the RTL and ran no proof of it.
+
 Counts
 ------
 

@@ -147,8 +147,8 @@ run 09 to the output FIFO's register-file pins, at ``u_out_fifo.u_low.u_macro``
 13's three (the reference builder's arbitration after reset, the
 checkpoint macro's inverted clock, context 6 in lane 1's counter) and one
 new one in the source writer (``beat_valid`` stuck at 0, drawn at line 135
-of ``rtl/lira_src_writer.sv``), which was not looked into and has no test
-yet.
+of ``rtl/lira_src_writer.sv``), which was not looked into in this run.
+``13_mutant_tests.rst`` shows that it is equivalent to the design.
 
 The slew failure has one cause. The tree stage's repairs removed 486 of the
 1,024 buffers of the scan-enable tree's first level, and their loads went to
