@@ -2,17 +2,18 @@ name,figure,value
 lira,bench_cu_interval_max,388
 lira,bench_cu_interval_mean,157
 lira,bench_cycles,81915
+lira,bench_reload_latency_max,69
 lira,bench_residual_latency_max,127
-lira,cell_area_um2,29073.1
+lira,cell_area_um2,29086.4
 lira,core_area_um2,85080.7
 lira,die_area_um2,87728.4
 lira,excepted_endpoints,268
 lira,exceptions,15
-lira,hold_slack_ns,0.005679
+lira,hold_slack_ns,0.00461
 lira,max_delays_ns,1.1
 lira,period_ns,1.122
-lira,power_mw,155.29
-lira,setup_slack_ns,0.045726
-lira,synth_cells,167251
-lira,timed_endpoints,148537
-lira,wire_length_um,1.55826e+06
+lira,power_mw,155.556
+lira,setup_slack_ns,0.049815
+lira,synth_cells,166443
+lira,timed_endpoints,148821
+lira,wire_length_um,1.6621e+06
