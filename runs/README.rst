@@ -26,6 +26,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``14_release``                  3      GDS, sign-off     +34.1     0         +7.6  9         0    182,509  29,119
 ``15_launching_leaves``         3      ECO, targets      +34.1     0         +7.6  9         0    182,509  29,119
 ``16_scan_enable_tree``         3      GDS, targets      +36.9     0         +5.4  3         0    183,123  29,086
+``17_signoff``                  3      GDS, sign-off     +36.9     0         +5.4  3         0    183,123  29,086
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -33,10 +34,11 @@ latches, the ``scan_en`` tree, the clock tree and repair and hold buffers
 included, SRAMs, taps, fillers and decaps excluded). The bench and mutant
 runs are recorded in ``03_bench_and_mutants.rst``, and the first sign-off
 run, which stopped before its timing checks, in ``06_first_signoff.rst``.
-Run 09 is the first complete sign-off run, and ``signoff.csv`` holds the
-figures that it recorded, against which later runs are held. Run 14, the
-release run of the reload change, lost its sign-off report when the machine
-ran out of memory, so it recorded nothing. The mutant tests of the review
+Run 09 is the first complete sign-off run. Run 14, the release run of the
+reload change, lost its sign-off report when the machine ran out of memory,
+so it recorded nothing. Run 17 is the first to end with SIGNOFF PASS, and
+``signoff.csv`` holds the figures that it recorded, against which later runs
+are held. The mutant tests of the review
 case are recorded in ``13_mutant_tests.rst``.
 
 The worst setup and hold paths of a sign-off run, with the stages that take
