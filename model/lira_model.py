@@ -794,11 +794,12 @@ class Lira:
         self.picture.put_ctu(ctu_x, ctu_y, planes)
         self.modes[ctu_x, ctu_y] = list(modes)
 
-    def code_ctu(self, ctu_x, ctu_y, planes, words, filler=None, check=True, dc_code=DC):
+    def code_ctu(self, ctu_x, ctu_y, planes, words, filler=None, check=True, dc_code=DC, line_beats=None):
         """Codes one CTU: planes are the Y, Cb and Cr samples (64 x 64, row by row) and words the
         candidate words of its CUs. The block never sees ctu_y, but the picture store needs it.
         After a CTU with command 3, self.reload holds its reload beats, with filler(256) or
-        filler(64) giving the values that are not the picture's."""
+        filler(64) giving the values that are not the picture's. line_beats sets the reload's A,
+        ceil(PIC_WIDTH / 16) when None."""
         if not self.enabled:
             raise RuntimeError("block is not enabled")
         picture = self.picture
@@ -813,7 +814,7 @@ class Lira:
             raise ValueError(f"bottom flag {first['bottom']} for CTU row {ctu_y}")
         self.reload = []
         if first["command"] == COMMAND_RELOAD:
-            self.reload = self._reload(ctu_x, ctu_y, filler or (lambda limit: 0), dc_code)
+            self.reload = self._reload(ctu_x, ctu_y, filler or (lambda limit: 0), dc_code, line_beats)
         if check:
             self._check_neighbours(ctu_x, ctu_y, first["avail"])
 
@@ -867,12 +868,15 @@ class Lira:
         store.corner = None
         store.last = (ctu_x, ctu_y)
 
-    def _reload(self, ctu_x, ctu_y, filler, dc_code=DC):
+    def _reload(self, ctu_x, ctu_y, filler, dc_code=DC, line_beats=None):
         """Builds the reload of CTU (ctu_x, ctu_y) from the picture and writes it into the store.
         A left mode of DC is sent as dc_code, which may be any value above 34."""
         picture = self.picture
         store = self.store
-        words = (picture.width + 15) // 16
+        needed = (picture.width + 15) // 16
+        words = needed if line_beats is None else line_beats
+        if not needed <= words <= 255:
+            raise ValueError(f"reload A of {words} for a picture {picture.width} wide")
         beats = [0] * (RELOAD_HEADER_BEATS + 3 * words)
 
         def sample(component, x, y):
@@ -901,6 +905,7 @@ class Lira:
                 beats[1 + 4 * c + j] = sum(value << (8 * i) for i, value in enumerate(column[c][16 * j:16 * j + 16]))
 
         # line buffer
+        # Beats from k = 240 on are sent and dropped, so they never reach the store.
         rows = {}
         for c in range(3):
             for k in range(words):
@@ -909,8 +914,9 @@ class Lira:
                     x = 16 * k + i
                     y = CTU_SIZE * ctu_y + 63 if x < CTU_SIZE * ctu_x else CTU_SIZE * ctu_y - 1
                     values.append(sample(c, x, y))
-                rows.setdefault(k >> 2, [[0] * CTU_SIZE for _ in range(3)])[c][16 * (k & 3):16 * (k & 3) + 16] = values
                 beats[RELOAD_HEADER_BEATS + c * words + k] = sum(value << (8 * i) for i, value in enumerate(values))
+                if k < LINE_BUFFER_WORDS:
+                    rows.setdefault(k >> 2, [[0] * CTU_SIZE for _ in range(3)])[c][16 * (k & 3):16 * (k & 3) + 16] = values
 
         # store, with what each entry replaced
         line = {}

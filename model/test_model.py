@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-test of the LIRA reference model: worked examples and cross-checks."""
 
+import copy
 import os
 import re
 import sys
@@ -314,10 +315,10 @@ class ReloadTest(unittest.TestCase):
         return [model.encode_candidate(*self.candidates(z), z, ctu_x, command, entry, avail, bottom)
                 for z in picture.existing_cus(ctu_x, ctu_y)]
 
-    def code(self, ctu_x, ctu_y, command=0, entry=0, avail=0, planes=None, dc_code=model.DC):
+    def code(self, ctu_x, ctu_y, command=0, entry=0, avail=0, planes=None, dc_code=model.DC, line_beats=None):
         planes = planes or self.noise()
         return self.lira.code_ctu(ctu_x, ctu_y, planes, self.words(ctu_x, ctu_y, command, entry, avail),
-                                  filler=lambda limit: limit - 1, dc_code=dc_code)
+                                  filler=lambda limit: limit - 1, dc_code=dc_code, line_beats=line_beats)
 
     def test_beats(self):
         lira = self.lira
@@ -363,6 +364,39 @@ class ReloadTest(unittest.TestCase):
         # the header's 63 is taken as DC
         cu = next(result for result in results if result.z_index == model._z_of(0, 24))
         self.assertEqual(cu.neighbours[0], model.DC)
+
+    def test_long_reload(self):
+        everything = model.AVAIL_LEFT | model.AVAIL_ABOVE_LEFT | model.AVAIL_ABOVE | model.AVAIL_ABOVE_RIGHT
+        self.lira.preload_ctu(0, 1, self.noise(), [self.random.below(35) for _ in range(64)])
+        sources = [self.noise() for _ in range(2)]
+        short_lira = copy.deepcopy(self.lira)
+        long_results = self.code(1, 1, model.COMMAND_RELOAD, 63, everything, sources[0], line_beats=255)
+        long_beats = self.lira.reload
+        long_results += self.code(2, 1, avail=everything, planes=sources[1])
+        long_lira, self.lira = self.lira, short_lira
+        short_results = self.code(1, 1, model.COMMAND_RELOAD, 63, everything, sources[0])
+        short_beats = self.lira.reload
+        short_results += self.code(2, 1, avail=everything, planes=sources[1])
+
+        # A = 255: the picture's beats, then filler, with k from 240 on dropped
+        self.assertEqual(len(long_beats), 13 + 3 * 255)
+        self.assertEqual((long_beats[0] >> 72) & 255, 255)
+        self.assertEqual(long_beats[0] & ((1 << 72) - 1), short_beats[0] & ((1 << 72) - 1))
+        self.assertEqual(long_beats[1:13], short_beats[1:13])
+        for c in range(3):
+            start = 13 + 255 * c
+            self.assertEqual(long_beats[start:start + 13], short_beats[13 + 13 * c:13 + 13 * (c + 1)])
+            self.assertEqual(set(long_beats[start + 13:start + 255]), {(1 << 128) - 1})
+        self.assertEqual(sorted(long_lira.store.line), list(range(60)))
+
+        mask = ~(3 << 126)
+        self.assertEqual([(result.decision, [word & mask for word in result.residual]) for result in long_results],
+                         [(result.decision, [word & mask for word in result.residual]) for result in short_results])
+
+        # A must reach the right edge and fit in eight bits
+        for line_beats in (12, 256):
+            with self.assertRaises(ValueError):
+                self.code(1, 1, model.COMMAND_RELOAD, 63, everything, sources[0], line_beats=line_beats)
 
     def test_neighbour_rules(self):
         lira = self.lira

@@ -356,7 +356,7 @@ class Case:
         return self.lira.held(ctu_x, ctu_y)
 
     def add_ctu(self, ctu_x, ctu_y, planes, choose, command=model.COMMAND_CONTINUE, entry=0, avail=None,
-                labels=None, dc_code=model.DC):
+                labels=None, dc_code=model.DC, line_beats=None):
         segment = self.segments[-1]
         self.picture.put_ctu(ctu_x, ctu_y, planes)
         if avail is None:
@@ -368,7 +368,8 @@ class Case:
             words.append(model.encode_candidate(count, slots, z_field, ctu_x, command, entry, avail, bottom))
         store = self.lira.store
         slots = store.slots(ctu_x) if command != model.COMMAND_RELOAD else None
-        results = self.lira.code_ctu(ctu_x, ctu_y, planes, words, filler=self.filler.below, dc_code=dc_code)
+        results = self.lira.code_ctu(ctu_x, ctu_y, planes, words, filler=self.filler.below, dc_code=dc_code,
+                                     line_beats=line_beats)
         self.log.append((ctu_x, ctu_y, planes, words, results, avail, slots))
 
         segment.source += source_beats(planes) + self.lira.reload
@@ -1249,7 +1250,7 @@ def reload_slots(case, ctu_x):
 
 
 def restart_ctu(case, ctu_x, ctu_y, variant, slice_start, command=model.COMMAND_CONTINUE, entry=0, planes=None,
-                required=(), dc_code=model.DC, labels=None):
+                required=(), dc_code=model.DC, labels=None, line_beats=None):
     picture = case.lira.picture
     avail = slice_avail(picture, ctu_x, ctu_y, slice_start)
     if command == model.COMMAND_RELOAD:
@@ -1268,7 +1269,7 @@ def restart_ctu(case, ctu_x, ctu_y, variant, slice_start, command=model.COMMAND_
     if planes is None:
         planes = planned_planes(case, ctu_x, ctu_y, avail, variant)
     results = case.add_ctu(ctu_x, ctu_y, planes, planned_choose(variant, case.lanes), command=command, entry=entry,
-                           avail=avail, dc_code=dc_code, labels=labels)
+                           avail=avail, dc_code=dc_code, labels=labels, line_beats=line_beats)
     if command == model.COMMAND_RELOAD:
         del case.lira._reload
     check_stale(case, required)
@@ -1286,7 +1287,9 @@ def restart_case(lanes):
                 " 72x200 picture (CTU 1 is 8 samples wide): row 1 starts with a reload of entry 63 at CTU 0,"
                 " row 2 codes CTU 0, row 1 restarts at CTU 1 from entry 0 with a left mode of DC sent as 63,"
                 " row 2 codes CTU 0 from the line buffer that the reload wrote, and row 2 restarts at CTU 0"
-                " from entry 1 and goes on to CTU 1. Segment 2, a 72x2160 picture: row 33 (48 lines) starts with"
+                " from entry 1 and goes on to CTU 1. That last reload has A = 255 instead of 5, so it carries"
+                " filler beyond the picture and 15 beats a component from k = 240 on, which the block drops."
+                " Segment 2, a 72x2160 picture: row 33 (48 lines) starts with"
                 " a reload of entry 63, CTU 0 is coded again with a restore and no reload from the line buffer"
                 " that bottom-row CTUs leave as it is, and CTU 1 restarts from entry 0. The generator checks"
                 " each restarted CTU against stale neighbours (end of the last detail file) and row 5's"
@@ -1328,7 +1331,7 @@ def restart_case(lanes):
     row2 = restart_ctu(case, 0, 2, 1, (0, 0), required=required)[0]
     restart_ctu(case, 1, 1, 0, (0, 0), reload, 0, planes=row1_next, required=required, dc_code=63)
     restart_ctu(case, 0, 2, 1, (0, 0), planes=row2, required=required)
-    restart_ctu(case, 0, 2, 2, (0, 0), reload, 1, required=required)
+    restart_ctu(case, 0, 2, 2, (0, 0), reload, 1, required=required, line_beats=255)
     restart_ctu(case, 1, 2, 2, (0, 0), required=required)
 
     # segment 2: 72x2160, row 33 of 48 lines
