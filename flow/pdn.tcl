@@ -44,12 +44,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Its halo is half the keep-out, so that the core straps still cross the
 # rails of the rows beside a macro.
 set grid_halo [expr {$macro_halo / 2}]
-define_pdn_grid -name srams -macro -cells $sram_masters -grid_over_boundary \
-    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid srams -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
-    -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset 0.5
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+set regfile_masters [lsearch -all -inline $sram_masters fakeregfile*]
+foreach {grid masters pitch} [list srams [lsearch -all -inline -not $sram_masters fakeregfile*] $macro_strap_pitch \
+                                  regfiles $regfile_masters $regfile_strap_pitch] {
+    define_pdn_grid -name $grid -macro -cells $masters -grid_over_boundary \
+        -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+    add_pdn_stripe -grid $grid -layer M5 -width $macro_strap_width -pitch $pitch \
+        -spacing [expr {$pitch / 2 - $macro_strap_width}] -offset 0.5
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 

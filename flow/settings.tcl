@@ -39,6 +39,10 @@ set top_width 1.5
 set top_pitch 5.0
 set macro_strap_width 0.216
 set macro_strap_pitch 4.0
+# The register files are half as wide as the other macros and draw their
+# current through the M5 straps over them alone, so the straps stand twice as
+# close there (run 17).
+set regfile_strap_pitch 2.0
 
 # scan
 set chain_count 16
