@@ -6,8 +6,8 @@ abuts it along the block's south edge. It takes the core clock, the APB clock,
 a reset for each and one supply pair, and it is handed over as a set of views
 built from its routed database. The ports and registers are specified in the
 interface document, and the budgets behind these notes in the plan. Every
-figure below comes from the routed database of run 14 (commit ``3852212``),
-the release run, and figures that rest on the typical-only SRAM views are
+figure below comes from the routed database of run 18 (commit ``28b7eae``),
+the signed-off run, and figures that rest on the typical-only SRAM views are
 marked as estimates.
 
 Pins
@@ -94,16 +94,16 @@ from the pin. The encoder core's registers on the ``src_``, ``cand_``,
 ``res_`` and ``dec_`` paths must therefore be clocked at the ``clk`` pin's
 arrival plus the mean insertion delay below, and the APB registers at the
 ``pclk`` pin's arrival plus that of ``pclk``. At the slow corner, for example,
-a core register that drives ``src_data`` is clocked 299.0 ps after the edge
+a core register that drives ``src_data`` is clocked 274.1 ps after the edge
 reaches the ``clk`` pin, and its data must reach the pin within 505 ps of
 that.
 
 =======  ==========================  ==========================  ===============  ===========
 Corner   ``clk`` mean insertion      ``pclk`` mean insertion     ``clk`` latest   ``clk`` skew
 =======  ==========================  ==========================  ===============  ===========
-slow     299.0 ps                    116.8 ps                    345.5 ps         45.2 ps
-typical  234.0 ps                    95.6 ps                     268.6 ps         37.2 ps
-fast     200.2 ps                    84.8 ps                     228.9 ps         34.4 ps
+slow     274.1 ps                    121.0 ps                    319.2 ps         48.5 ps
+typical  214.8 ps                    99.5 ps                     249.0 ps         39.7 ps
+fast     184.0 ps                    88.5 ps                     212.6 ps         36.1 ps
 =======  ==========================  ==========================  ===============  ===========
 
 The mean insertion delay is the mean over the rising-edge registers of the
@@ -112,11 +112,9 @@ counted from an ideal edge at the pin. The Liberty model of each corner
 states it in its library comment. The latest arrival and the skew over flops
 and SRAM clock pins come from the clock-arrival report of the same corner,
 which also gives each SRAM clock pin against the registers around it. At the
-slow corner, where the plan judges them, the SRAM clock pins arrive 30.9 to
-38.5 ps ahead of their launching registers, except the two pins of the
-output FIFO's low register file, at 26.8 and 26.9 ps. The ECO of run 15
-brings those to 31.4 and 31.5 ps on a database that has not been signed
-off. The load of those pins comes from
+slow corner, where the plan judges them, all 17 SRAM clock pins arrive 30.9
+to 39.0 ps ahead of their launching registers. The load of those pins comes
+from
 the typical-only SRAM views, so their arrivals are estimates.
 
 Resets
@@ -168,15 +166,15 @@ any cell, complete them.
 functional constraints around it and the encoder core's registers clocked at
 the block's reference register, the register nearest the mean arrival from
 which the constraints count the budgets, and compares the setup and hold slack at
-every port with the block's own timing at the same corner. Run 14 gave:
+every port with the block's own timing at the same corner. Run 18 gave:
 
 =======  ================================  ===================================
 Corner   Largest difference, any port      Block's reconvergence credit
 =======  ================================  ===================================
-slow     3.4 ps                            up to 37.6 ps at data ports,
-                                           31.9 ps at ``scan_out``
-typical  2.4 ps                            up to 16.1 ps, 13.1 ps
-fast     1.7 ps                            up to 13.4 ps, 11.1 ps
+slow     3.4 ps                            up to 21.7 ps at data ports,
+                                           25.4 ps at ``scan_out``
+typical  2.3 ps                            up to 16.6 ps, 18.1 ps
+fast     1.7 ps                            up to 13.9 ps, 12.7 ps
 =======  ================================  ===================================
 
 The check allows 5 ps at each port. The difference is taken after the
@@ -190,8 +188,8 @@ The model leaves out the following:
 - The reset pins. The block bounds ``rst_n`` and ``presetn`` by a maximum
   delay of 1.1 ns into their synchronizers that ignores the clock latency, and
   the model turns that bound into a setup arc against the clock with the
-  insertion delay in it, which reads 80 to 290 ps more slack than the block.
-  Inside the block the bound leaves the top 672 ps for ``rst_n`` and 914 ps
+  insertion delay in it, which reads 80 to 260 ps more slack than the block.
+  Inside the block the bound leaves the top 704 ps for ``rst_n`` and 909 ps
   for ``presetn`` at the slow corner. The top must time the resets as the
   asynchronous inputs that they are, with a bound of its own, and not by the
   model's setup arc.
@@ -228,23 +226,22 @@ In a hierarchy the static IR drop is shared between the levels, because the
 drops add. The block's share is 2.5% of the supply on each rail, 17.5 mV at
 the typical corner's 0.7 V, counted from the feed points. The encoder core's
 grid, from the chip's bumps down to these points, must keep its drop within
-the rest of the chip's budget. In run 09 the block dropped 1.61% on VSS and
-2.90% (20.3 mV) on VDD, over its share at two clock buffers in the channel
-between the line buffer and the first source bank. That miss is open, so the
-core must for now allow 2.9% on VDD below the points. Both figures rest on the
+the rest of the chip's budget. In run 18 the block dropped 1.83% (12.8 mV)
+on VDD, at the output FIFO's low register file, and 1.53% (10.7 mV) on VSS,
+both within its share. Both figures rest on the
 SRAMs' stated power and typical-only views and are estimates.
 
 =====================================  ==========  =======================
 Power on the workload, typical corner  One LIRA    Eight LIRAs in the chip
 =====================================  ==========  =======================
-total                                  155.3 mW    1,242 mW
-of it in the clock network             16.4 mW     131 mW
-supply current at 0.7 V                222 mA      1.77 A
+total                                  155.0 mW    1,240 mW
+of it in the clock network             16.0 mW     128 mW
+supply current at 0.7 V                221 mA      1.77 A
 =====================================  ==========  =======================
 
-The figures are from the sign-off power run of run 09 on the workload's
-activity at 891 MHz. They include the SRAMs at their stated power (70 mW a
-block) and are estimates.
+The figures are from the sign-off power check of run 18 on the workload's
+activity at 891 MHz. The check counts 112.8 mW of the total in the SRAMs,
+from their typical-only views, so the figures are estimates.
 
 The block uses M1 to M7 for signals and M8 and M9 for its grid, so the core
 routes nothing over it.

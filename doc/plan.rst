@@ -952,7 +952,9 @@ M1, M2      along rows    VDD and VSS rails of every cell row
 M5          vertical      straps from the rails up, one more of each net in
                           every SRAM channel (placed by query before global
                           routing), and a macro grid over each SRAM tied to
-                          its M4 supply pins
+                          its M4 supply pins, with straps 4 um apart over
+                          the 256x128 and 64x256 macros and 2 um apart over
+                          the narrower register files
 M6          horizontal    straps
 M8          horizontal    straps, denser over the macro row
 M9          vertical      straps 1.5 um wide, a VDD strap every 5 um and a
@@ -988,8 +990,9 @@ scaled from measured ASAP7 grids gave 3.5% to 7% with feeds 50 um apart. For
 a spread load the drop goes with the square of the feed pitch, so 30 um gives
 0.36 times that, 1.3% to 2.5%. The upper end sits at the limit, which is why
 M8 and M9 are denser over the macro row. These figures are the plan's
-estimate. The sign-off IR run of the release gave 2.27% on VDD and 1.62% on
-VSS (run 14), with the worst VDD point at the output FIFO's own pins.
+estimate. The sign-off IR check of run 18 gave 1.83% on VDD and 1.53% on
+VSS, with the worst VDD point at the output FIFO's own supply pins, which is
+why the straps over the register files stand twice as close.
 
 Clock plan
 ----------

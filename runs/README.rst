@@ -27,6 +27,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``15_launching_leaves``         3      ECO, targets      +34.1     0         +7.6  9         0    182,509  29,119
 ``16_scan_enable_tree``         3      GDS, targets      +36.9     0         +5.4  3         0    183,123  29,086
 ``17_signoff``                  3      GDS, sign-off     +36.9     0         +5.4  3         0    183,123  29,086
+``18_regfile_grid``             3      GDS, sign-off     +46.2     0         +7.0  7         0    182,879  29,054
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -36,7 +37,8 @@ runs are recorded in ``03_bench_and_mutants.rst``, and the first sign-off
 run, which stopped before its timing checks, in ``06_first_signoff.rst``.
 Run 09 is the first complete sign-off run. Run 14, the release run of the
 reload change, lost its sign-off report when the machine ran out of memory,
-so it recorded nothing. Run 17 is the first to end with SIGNOFF PASS, and
+so it recorded nothing. Run 17 is the first to end with SIGNOFF PASS. Run 18
+passed as well with denser straps over the register files, and
 ``signoff.csv`` holds the figures that it recorded, against which later runs
 are held. The mutant tests of the review
 case are recorded in ``13_mutant_tests.rst``.

@@ -12,98 +12,87 @@ clock, an APB port on its own 100 MHz clock, and 15 SRAM macros. `LANES` is 3.
 
 ![Routed layout](doc/layout.png)
 
-The routed design of release 1.0 (commit `3852212`): the line buffer and both
-source banks along the north edge, the checkpoint stack at the north-east
-corner, the output FIFO above the residual pins, and every data port on the
-south edge. `doc/placement_units.png` shows the placement of run 09 coloured
-by unit.
+The routed design of release 1.1 (commit `28b7eae`, run 18): the line buffer
+and both source banks along the north edge, the checkpoint stack at the
+north-east corner, the output FIFO above the residual pins, and every data
+port on the south edge. `doc/placement_units.png` shows the placement of run
+09 coloured by unit.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `3852212`, tagged `v1.0`. Its run, `make signoff
-THREADS=8 SIGNOFF_RUN_CORES=10 SIGNOFF_FLAGS=--record` on a clean checkout
-with the locked limits beside it (`runs/14_release.rst`), rebuilt every stage
-to GDS and the hand-off views, ran the project's checks and the sign-off
-command. **It is not signed off.** The sign-off command failed one check, the
-slew at 102 scan-enable pins, and the project's target check failed on the
-clock pins of one output-FIFO macro. Both have fixes on main that are
-checked by the flow, the project's checks and the sign-off command's timing
-checks, but not by a full sign-off run (see Status). The sign-off command's
-own process was then ended by the machine running out of memory, after 22 of
-its checks had reported and before its report and its record were written,
-so the run has no verdict line. The checks that had not reported were
-started again on the same database. Routing passed there, and clocks, sdc,
-constrained, exceptions and goals had not finished when this was written
-(`runs/14_release.rst`). The hand-off views
-come from the release's routed database.
+Release 1.1 is commit `28b7eae`, tagged `v1.1`, and it is **signed off**.
+`make signoff THREADS=8 SIGNOFF_RUN_CORES=10 SIGNOFF_FLAGS=--record` ran on a
+clean checkout of that commit with the locked limits beside it, rebuilt every
+stage to GDS and the hand-off views, passed the project's own checks (scan
+shift, four-state reset, floorplan, targets, views) and ended with
+`SIGNOFF PASS lira` (`runs/18_regfile_grid.rst`). The hand-off views come
+from that run's routed database. Run 17 had already passed on `5d597fe`, and
+release 1.1 adds denser power straps over the two register files, which took
+the VDD drop from 2.26% to 1.83%, and a bench case with a long reload.
+
+Release 1.0 (commit `3852212`, tagged `v1.0`) was not signed off. Its run
+failed the slew at 102 scan-enable pins and lost its report when the machine
+ran out of memory (`runs/14_release.rst`). Run 16 fixed the slew, and runs
+17 and 18 ran with nothing else on the machine.
 
 ## Targets and results
 
-Figures are from run 14 on commit `3852212` unless a row says otherwise.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
-Every figure through an SRAM rests on its typical-only view and is an
-estimate.
+Figures are from run 18 on commit `28b7eae`. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV unless stated. Every figure through an SRAM,
+the power and the IR drop rest on the SRAMs' typical-only views and stated
+power, and are estimates.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 30 ps uncertainty | 1122 ps (891 MHz) | worst +46.7 ps in func, +904.4 ps in shift (estimate through the SRAMs) | `signoff` slack |
-| Hold at every corner | not negative | worst +4.1 ps (fast corner), +27.6 ps (slow) | `signoff` slack |
-| Port budgets (src 505, cand 450, res 560, dec 450 ps; APB 5 ns) | as stated | in the SDC from the mean clock arrival, met in every mode and corner | `signoff` sdc and slack |
-| Slew, capacitance, fanout | the kit's limits | **102 scan-enable pins at 416 ps against 320 ps** (open; passes on main's database of run 16) | `signoff` electrical |
-| Skew over flops and SRAM clock pins | 80 ps | 45.2 ps slow, 34.4 ps fast | `make check-targets` |
-| Insertion delay | at most 350 ps | 345.5 ps slow, 228.9 ps fast | `make check-targets` |
-| SRAM clock pins ahead of their launching registers | 30 to 40 ps | 30.9 to 38.5 ps on 15 pins, **26.8 and 26.9 ps on F0** (open; 31.4 and 31.5 ps by the ECO of run 15) | `make check-targets` |
-| Hold buffers | under 10% of cell area | 0.49% (2,376 cells) | `make check-targets` |
-| SLVT share | at most 25% of cells | 2.9% | `make check-targets` |
+| Setup, slow corner, 5% OCV, 30 ps uncertainty | 1122 ps (891 MHz) | worst +61.3 ps in func, +905.4 ps in shift (estimate through the SRAMs) | `signoff` slack |
+| Hold at every corner | not negative | worst +5.9 ps (fast corner), +14.1 ps (typical), +27.8 ps (slow) | `signoff` slack |
+| Port budgets (src 505, cand 450, res 560, dec 450 ps; APB 5 ns) | as stated | in the SDC from the mean clock arrival, met in every mode and corner; port-register skew 9.2 ps | `signoff` sdc, slack and clocks |
+| Slew, capacitance, fanout | the kit's limits | worst slew 258.7 ps against 320 ps, no pin over | `signoff` electrical |
+| Skew over flops and SRAM clock pins | 80 ps | 48.5 ps slow, 36.1 ps fast | `make check-targets` |
+| Insertion delay | at most 350 ps | 319.2 ps slow, 212.6 ps fast | `make check-targets` |
+| SRAM clock pins ahead of their launching registers | 30 to 40 ps | 30.9 to 39.0 ps on all 17 pins | `make check-targets` |
+| Hold buffers | under 10% of cell area | 0.59% (2,836 cells) | `make check-targets` |
+| SLVT share | at most 25% of cells | 2.8% | `make check-targets` |
 | Starting utilization | 52% | 51.8% (core 390.96 x 217.62 um, 1.80:1) | `make check-targets`, `make check-floorplan` |
-| Static IR drop | 2.5% per rail | VDD 2.27% (15.9 mV), VSS 1.62%, fed at 13 x 7 points on M9 (estimate) | `signoff` ir |
-| Power, workload at 891 MHz | (figure) | the check passed, and its figure was lost with the run's report; run 09 gave 155.3 mW (estimate) | `signoff` power |
+| Static IR drop | 2.5% per rail | VDD 1.83% (12.8 mV), VSS 1.53% (10.7 mV), fed at 13 x 7 points on M9 | `signoff` ir |
+| Power, workload at 891 MHz, typical corner | (figure) | 155.0 mW | `signoff` power |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | `signoff` routing, `make check-floorplan` |
 | Scan | 16 chains, 15 on `clk` and 1 on `pclk` | 16 chains flush in simulation, 35,854 scan flops | `make scan-shift` |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | `make reset-x` |
 | Mean CU interval, workload | at most 192 cycles | 157.0 | `signoff` bench and goals |
-| Slowest CU | at most 400 cycles | 388 | `signoff` bench and goals |
+| Slowest CU | at most 400 cycles | 388 in the workload run, 390 over every run without stalls | `signoff` bench and goals |
 | Dirty-region restart | bit-exact, first CU within 800 cycles of the reload | bit-exact in the restart runs, 69 cycles | `signoff` bench |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (the check passed in run 14; figures from the CI run of `2398e58`, same RTL and bench) | `signoff` coverage |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `signoff` coverage |
 | Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 95% (19 of 20) | `signoff` mutants |
 | Gate-level bench | every run on both netlists | 24 of 24 | `signoff` gatesim |
 | DRC | no class beyond a stock block's | none beyond (184 of 920 windows) | `signoff` drc |
-| LVS, equivalence, crossings, structure, grid, macros | pass | pass | `signoff` |
-| Routing | pass | pass (run again on the release database after the run was cut short) | `signoff` routing |
-| Clocks, constraints' audits, goals | pass | not reported in run 14 (see above) | `signoff` |
+| LVS, equivalence, crossings, structure, grid, macros, routing | pass | pass | `signoff` |
+| Clocks, constraints' audits, exceptions | pass | pass, 15 exceptions each with its reason | `signoff` |
 | Hand-off views | LEF pins and order, timing models against the block | pass, models within 3.4 ps of the block | `make check-views` |
-| Global routing | no overflow before detailed routing | **9 tracks** over derated capacity, all with free tracks (open) | route stage |
+| Global routing | no overflow before detailed routing | **7 tracks** over derated capacity at the first route, 2 after repair, all with free tracks (open) | route stage |
 | Size | 167,000 cells planned (at most 250,500) | 166,059 | `signoff` size |
 | Die area (goal) | at most 87,730 um2 | 87,728 um2 | `signoff` goals |
-| Full sign-off, both modes and corners | SIGNOFF PASS | **not passed**: electrical failed, and the run was cut short (see above) | run 14 |
+| Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | run 18 |
 
 ## Status
 
 The RTL, the reference model, the testbench, the constraints, the flow to
 GDS and the hand-off views are in place, and `make signoff` rebuilds them
-from a clean checkout. The design is **not signed off**. The one RTL change
-since freeze, command 3 with its reload of the neighbours for a dirty-region
+from a clean checkout. Release 1.1 is signed off. The one RTL change since
+freeze, command 3 with its reload of the neighbours for a dirty-region
 restart, was specified and reviewed before its RTL (`doc/design_review.rst`,
-L1 and R14 to R21) and passes its new bench runs. The VDD drop of run 09 is
-closed by straps in every SRAM channel (`runs/11_channel_straps.rst`), and
-the size by the corrected plan.
+L1 and R14 to R21).
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, listed in `signoff/pending` with its figure and cause:
 
-* The slew at the scan-enable pins of one lane in the release. The tree
-  stage's repairs removed half of the scan-enable tree's first level, and one
-  buffer was left with 101 scan flops. Main keeps the tree's buffers from the
-  repairs. On that database (run 16) the flow keeps all 1,024, the target
-  check passes, and the sign-off command's electrical, slack, corners and
-  parasitics checks pass. Its other checks have not run on it.
-* The output FIFO's F0 clock pins in run 14. The ECO step of run 15 brings
-  them into the window by slowing the leaves of their launching registers,
-  and in run 16 they land inside it from the tree.
-* Global routing ends 3 to 9 tracks over the router's derated capacity on as
-  many edges, all with free tracks, after the placement band of run 12 took
-  it from 65 (`runs/12_overflow.rst`).
-* The VDD drop meets the 2.5% limit but not the 2.2% aim, with its worst
-  point now at the output FIFO's own pins (`runs/11_channel_straps.rst`).
+* Global routing ends a few tracks over the router's derated capacity, all
+  with free tracks, and detailed routing finishes with no fault. Three
+  changes of placement and routing reserve took it from 65 tracks to 2 or 3,
+  and a fourth was tried and dropped (`runs/12_overflow.rst`,
+  `runs/17_signoff.rst`).
+
+Four mutants survive the bench. `runs/13_mutant_tests.rst` shows for each why
+no test at the ports can catch it.
 
 The RTL and the outline (390.96 x 217.62 um of core, 395.28 x 221.94 um of
 die) are frozen; `doc/plan.rst` (RTL freeze) says what a later change needs.
