@@ -737,8 +737,9 @@ reset synchronizers so that the reset pins control the flops directly during
 test.
 
 Clock gates (``lira_clock_gate`` around the ASAP7 ICG) gate each lane, each TB
-buffer bank and the hub registers. A gate is open while its domain's reset is
-asserted, so the synchronous reset reaches the gated registers.
+buffer bank, the hub registers and each SRAM clock pin (see SRAM clock
+gates). A register gate is open while its domain's reset is asserted, so the
+synchronous reset reaches the gated registers.
 
 Size
 ----
@@ -942,6 +943,13 @@ and its reload over ``src_`` were added (see Reload). The change was
 specified and reviewed before its RTL (findings R14 to R21), and the outline
 stayed as it was.
 
+A second change gates the SRAM clock pins (see SRAM clock gates). Its reason
+is the power check of run 18, whose breakdown by unit and group is in
+``runs/20_sram_clock_gates.rst``: 42.75 mW of the 155.0 mW went to the SRAM
+views, nearly all of it clock-pin energy paid in every cycle. The change was
+specified and reviewed before its RTL (findings R22 on), and the outline
+stays as it was.
+
 Power grid and IR
 -----------------
 
@@ -1032,6 +1040,60 @@ launching flop's clock-to-output and one or two buffers cover, about 300 um2.
 The early clock also gives the SRAM read paths, which fan out to every lane,
 the same 30 to 40 ps of extra time. These hold figures rest on the
 typical-only SRAM views and are estimates.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds a clock gate (``lira_clock_gate``) in front of each
+clock pin of its macro, so a macro sees a rising edge only in a cycle in
+which it is accessed. The reason is power. In the workload run of run 18 the
+SRAM views drew 2.40 mW at each clock pin (4.80 mW at a register file, which
+has two), about 41 mW of the 155 mW at the typical corner, although a
+checkpoint is accessed in about 0.01% of cycles, a line buffer in 0.2%, and
+a source bank and the output FIFO in about 10%.
+
+=============================  =====  ===================================  ======================
+Wrapper                        Gates  Enable                               Macro pin
+=============================  =====  ===================================  ======================
+``lira_sram_256x128`` (9)      1      ``enable``                           ``clk``
+``lira_sram_64x256`` (4)       1      ``enable``                           ``clk``
+``lira_rf_128x64`` (2)         2      ``write_enable``, ``read_enable``    ``wclk``, ``rclk``
+=============================  =====  ===================================  ======================
+
+The gate's enable is the same signal that drives the macro's ``ce_in``,
+``wen_in`` or ``ren_in``. A unit raises it in cycle n, from its registers,
+for an access that the macro performs at the rising edge that ends cycle n.
+The gate's latch takes the enable while the clock is low in the second half
+of cycle n and passes that edge, so the macro sees the edge together with
+the enable that it samples there. There is no separate enable register, and
+no cycle is added to any access. Reads in consecutive cycles keep the gate
+open, and the first access after an idle stretch gets its edge like any
+other. The two gates of a register file are independent, so a word can be
+written and another read in the same cycle, with the read returning the old
+word as before.
+
+Removing the other edges changes nothing that the macro does. A macro writes
+only with its enable high at the edge, and its read data hold their value
+until the next edge at which the enable is high. The gates take ``scan_en``
+as their test enable, as every gate does, so in shift every macro gets every
+edge. Their reset input is tied low, because a macro holds no state that a
+reset clears. The gates follow the enables during a reset as at any other
+time, so a macro is accessed in reset exactly when it was before.
+
+The enable is now also timed to the gate's clock pin, which the clock
+reaches one gate delay before the macro pin. In run 18 the enables had 222
+ps or more of setup slack at the slow corner, so the gate's 30 to 40 ps is
+affordable. The gate's clock pin becomes the tree's sink in place of the
+macro pin, and the stage still sets each macro pin 30 to 40 ps ahead of the
+registers that launch into it, as above. The gate then belongs to the pin's
+private branch, and the branch tuning and the ECO may change its size and
+flavour like a branch buffer. Sign-off times the gate's enable (clock-gating
+setup and hold) in every mode at both corners.
+
+We expect the gated pins to draw their clock power only in access cycles,
+about 38 mW less at the typical corner, estimated from run 18's enable
+activity. These power figures rest on the typical-only SRAM views and are
+estimates.
 
 ``pclk`` has a small tree of its own at the west edge.
 
