@@ -16,7 +16,7 @@ SETUP := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 TIMED := flow/timing.tcl constraints/func.sdc
 NETLIST := $(FLOW)/synth/lira.synth.v
 
-.PHONY: all synth floorplan global place cts route eco final views signoff clock-arrival check-targets check-views scan-shift reset-x-rtl reset-x early check-floorplan floorplan-bad equivalence clean FORCE ci ci-function ci-flow model-check picture unit-picture worst-paths congestion-map ir-picture
+.PHONY: all synth floorplan global place cts route eco final views signoff clock-arrival check-targets check-views scan-shift reset-x-rtl reset-x early check-floorplan floorplan-bad equivalence clean FORCE ci ci-function ci-flow model-check picture unit-picture pictures worst-paths congestion-map ir-picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -203,11 +203,14 @@ picture: $(FINAL)/lira.odb
 	PICTURE_DEF=$(FINAL)/lira.def PICTURE_PNG=$(FLOW)/picture.png $(VIEWER) flow/picture.tcl
 	convert $(FLOW)/picture.png -resize 720x -colors 64 doc/layout.png
 
-# placement coloured by unit, from the detailed placement by default
-UNIT_DEF ?= $(FLOW)/detail.def
-unit-picture:
+# cells coloured by unit, from the routed database by default
+UNIT_DEF ?= $(FINAL)/lira.def
+unit-picture: $(UNIT_DEF)
 	$(PYTHON) scripts/unit_picture.py --def $(UNIT_DEF) --platform $(PLATFORM_DIR) --png $(BUILD)/placement_units.png
 	convert $(BUILD)/placement_units.png -colors 64 doc/placement_units.png
+
+# both pictures of the documents, redrawn by every sign-off run
+pictures: picture unit-picture
 
 # map of the global router's overflow over the routed placement, one panel
 # for each flow folder in CONGESTION_FLOWS, drawn for the run records
@@ -378,13 +381,13 @@ check-views: $(VIEWS)/lira.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(
 	$(VIEWS_CHECK) --work $(VIEW_CHECKS)
 
 # Sign-off
-# Every stage to GDS and the hand-off views, then the project's own checks
+# Every stage to GDS, the hand-off views and the documents' pictures, then the project's own checks
 # on the routed design and the sign-off command. Each check runs even where
 # an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_CORES ?= 2
 SIGNOFF_FLAGS ?=
-signoff: views
+signoff: views pictures
 	@failed=""; \
 	for check in scan-shift reset-x check-floorplan check-targets check-views; do \
 		$(MAKE) $$check SIM_NETLIST=$(FINAL)/lira.v || failed="$$failed $$check"; \
