@@ -313,3 +313,78 @@ in the specification.
      - The rules say "outside the bottom CTU row", and the address maps list
        the reload as a line-buffer writer.
      - restart run, restart in the 48-line bottom row
+
+Review of the SRAM clock gates
+------------------------------
+
+The gates in front of the SRAM clock pins were reviewed before their RTL
+against the requirements, the change's plan, the existing RTL and the SRAM
+views. Gate and leaf delays below are from the kit's Liberty, each cell timed
+alone into one macro clock pin (25 fF) and 6 fF of wire. Enable slacks and
+duties are those of the sign-off run of run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The clock-tree stage gives every ICG the ICGx2 cell, so the SRAM gates
+       get it too. In SLVT it takes 80 ps to the macro pin at the slow corner
+       with a 158 ps edge (106 ps at typical), where a BUFx12f leaf of the
+       tree takes 27 ps with a 34 ps edge. The tree must make up 53 ps above
+       each gate to keep the pin 30 to 40 ps early, the gate's own size and
+       flavour steps of 16 to 29 ps are wider than the tuning window, and
+       nothing checks the edge, because sign-off holds clock pins to 60 ps at
+       typical but leaves macro pins out.
+     - medium
+     - The SRAM gates take ICGx8DC, kept out of the ICGx2 swap. In SLVT it
+       takes 30 ps with a 42 ps edge, close to that leaf, and its flavour
+       step is 6 ps. The aim at the macro pin counts the gate's delay. The
+       plan's SRAM clock gates subsection is changed.
+     - clock-arrival report at the slow corner (each SRAM pin against its
+       launching registers); nothing covers the edge at the macro pins
+   * - R23
+     - The plan priced the enable's new check at 30 to 40 ps against 222 ps
+       of slack. The enable now meets the gate's setup one gate delay before
+       the macro pin in place of the macro's 50 ps setup at the pin. With
+       ICGx2 that costs 80 + 37 - 50 = 67 ps at the slow corner in SLVT and
+       91 ps in LVT. The 222 ps matches the worst setup of the whole design
+       at typical (from ``res_ready``), while the enables' worst at the slow
+       corner was 242 ps (``ce_in`` of Lcr).
+     - low
+     - With ICGx8DC (R22) the cost is 39 ps in SLVT and 59 ps in LVT, which
+       leaves at least 183 ps. The plan gives these figures.
+     - sign-off slack check, ``gating_setup`` and ``gating_hold`` items in
+       both modes at every corner
+   * - R24
+     - The plan took run 18's power by unit and group from
+       ``runs/20_sram_clock_gates.rst``, which is not in the repository, so
+       the 42.75 mW could not be checked where the plan pointed. It does
+       follow from run 18's power check: 17 clock pins at 2.40 mW give 40.8
+       mW, and the 15 macros' leakage 1.9 mW.
+     - low
+     - The plan cites run 18's instance table, summed by
+       ``scripts/power_units.py``.
+     - sign-off power check of the change's first full run
+
+The other cases gave no fault. A gate passes exactly the edges at which its
+macro's enable is high, and a macro acts only at such edges, so consecutive
+reads, the first access after an idle stretch, the reload of a restart, a
+falling or rising ENABLE with its abort, each reset alone and in mid-transfer,
+and the first access after each reset all see the macros behave as before. The
+output FIFO writes and reads one register file in the same cycle only at
+different addresses, because it reads only when not empty and writes only when
+not full. In run 18's netlist the 30 enable and write pins of the macros are
+driven from ``clk`` registers of the core units alone, never from a port. In
+shift ``scan_en`` opens every gate, and capture follows the enables as in
+operation. Hold at a gate's enable gains the pin's lead and the gate's delay.
+From the slow to the fast corner the gate speeds up more than the tree's
+buffers, so the pins' lead does not shrink and hold at the SRAM inputs keeps
+its margin. The 38 mW saving holds: run 18's enable duties of 0.012%
+(checkpoints), 0.20% (line buffer), 10.06% (source banks) and 10.0% (output
+FIFO) give 38.3 mW less.

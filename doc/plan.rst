@@ -944,11 +944,11 @@ specified and reviewed before its RTL (findings R14 to R21), and the outline
 stayed as it was.
 
 A second change gates the SRAM clock pins (see SRAM clock gates). Its reason
-is the power check of run 18, whose breakdown by unit and group is in
-``runs/20_sram_clock_gates.rst``: 42.75 mW of the 155.0 mW went to the SRAM
-views, nearly all of it clock-pin energy paid in every cycle. The change was
-specified and reviewed before its RTL (findings R22 on), and the outline
-stays as it was.
+is the power check of run 18, whose instance table, summed by unit and
+group with ``scripts/power_units.py``, puts 42.75 mW of the 155.0 mW in the
+SRAM views, nearly all of it clock-pin energy paid in every cycle. The
+change was specified and reviewed before its RTL (findings R22 to R24), and
+the outline stays as it was.
 
 Power grid and IR
 -----------------
@@ -1080,15 +1080,27 @@ edge. Their reset input is tied low, because a macro holds no state that a
 reset clears. The gates follow the enables during a reset as at any other
 time, so a macro is accessed in reset exactly when it was before.
 
+The clock-tree stage gives these 17 gates the kit's ICGx8DC rather than the
+ICGx2 of the 154 register gates. Into one macro clock pin (25 fF) and 6 fF
+of wire, ICGx8DC in SLVT takes 30 ps at the slow corner with a 42 ps edge,
+about what a BUFx12f leaf of the tree takes into the same pin (27 ps). ICGx2
+would take 80 ps with a 158 ps edge at the slow corner and 106 ps at
+typical. The sign-off clock check holds clock pins to 60 ps at typical but
+leaves macro pins out, and the SRAM views give the same clock-to-output at
+any edge rate, so nothing else would catch a slow edge there.
+
 The enable is now also timed to the gate's clock pin, which the clock
-reaches one gate delay before the macro pin. In run 18 the enables had 222
-ps or more of setup slack at the slow corner, so the gate's 30 to 40 ps is
-affordable. The gate's clock pin becomes the tree's sink in place of the
+reaches one gate delay before the macro pin. It pays the gate's delay and
+setup in place of the macro's own 50 ps setup, about 40 ps at the slow
+corner in SLVT and 60 ps in LVT. In the sign-off of run 18 the enables had
+242 ps or more of setup slack at the slow corner (``ce_in`` of Lcr), so this
+is affordable. The gate's clock pin becomes the tree's sink in place of the
 macro pin, and the stage still sets each macro pin 30 to 40 ps ahead of the
-registers that launch into it, as above. The gate then belongs to the pin's
-private branch, and the branch tuning and the ECO may change its size and
-flavour like a branch buffer. Sign-off times the gate's enable (clock-gating
-setup and hold) in every mode at both corners.
+registers that launch into it, as above, with the gate's delay counted in
+the aim. The gate then belongs to the pin's private branch, and the branch
+tuning and the ECO may change its size and flavour like a branch buffer.
+Sign-off times the gate's enable (clock-gating setup and hold) in every mode
+at both corners.
 
 We expect the gated pins to draw their clock power only in access cycles,
 about 38 mW less at the typical corner, estimated from run 18's enable
