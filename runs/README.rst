@@ -28,6 +28,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``16_scan_enable_tree``         3      GDS, targets      +36.9     0         +5.4  3         0    183,123  29,086
 ``17_signoff``                  3      GDS, sign-off     +36.9     0         +5.4  3         0    183,123  29,086
 ``18_regfile_grid``             3      GDS, sign-off     +46.2     0         +7.0  7         0    182,879  29,054
+``19_bank_orientation``         3      global route      +25.6     0         +8.1  18        --   182,040  28,985
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -41,7 +42,9 @@ so it recorded nothing. Run 17 is the first to end with SIGNOFF PASS. Run 18
 passed as well with denser straps over the register files, and
 ``signoff.csv`` holds the figures that it recorded, against which later runs
 are held. The mutant tests of the review
-case are recorded in ``13_mutant_tests.rst``.
+case are recorded in ``13_mutant_tests.rst``. Run 19 was a trial that stopped
+after the global route and its repair, whose timing it gives, and was
+dropped.
 
 The worst setup and hold paths of a sign-off run, with the stages that take
 their delay, are written for its record by ``make worst-paths
