@@ -63,6 +63,12 @@ sources.VSS = [
     ["M9", 315.160, 200.970], ["M9", 345.160, 200.970], ["M9", 375.160, 200.970],
 ]
 
+# Workload power at the typical corner in func, measured as for release 1.1
+# (the whole workload run, no window), a fifth below its 155.0 mW
+[[goal]]
+figure = "power_mw"
+max = 124
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
