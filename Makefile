@@ -134,17 +134,31 @@ $(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 # rules have one corner, so one SPEF serves every timing corner.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(corner).lib) clock-arrival
-	cp $(FINAL)/lira.gds $(FINAL)/lira.def $(FINAL)/lira.v $(FINAL)/lira.spef $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+VIEW_MODES := func shift
+SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(mode)_$(corner).sdc))
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(corner).lib) $(SDC_VIEWS) $(VIEWS)/lira.v clock-arrival
+	cp $(FINAL)/lira.gds $(FINAL)/lira.def $(FINAL)/lira.spef $(VIEWS)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_arrival.$(corner).rpt) $(VIEWS)/
 	@grep -h "^views:" $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views_$(corner).log)
+	@grep -h "^sdc view: .* mean" $(foreach view,$(SDC_VIEWS),$(FLOW)/sdc_$(patsubst lira_%.sdc,%,$(notdir $(view))).log)
 	@ls -l $(VIEWS)
 
 $(VIEWS)/lira_%.lib: $(FINAL)/lira.odb flow/views.tcl $(SETUP) $(TIMED)
 	@mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/func_model.$*.sdc
 	$(call run_stage,views_$*,FLOW_IN=$(FINAL)/lira.odb FLOW_OUT=$@ VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func_model.$*.sdc $(ROUTER) flow/views.tcl)
+
+# The SDC views (lira_func_slow.sdc and so on) are the constraints of one
+# mode with the corner's mean clock arrival folded into the port delays, so
+# that they read without the sign-off procedures.
+$(VIEWS)/lira_%.sdc: $(FINAL)/lira.odb flow/sdc_view.tcl $(SETUP) $(TIMED) constraints/shift.sdc
+	@mkdir -p $(VIEWS)
+	$(call run_stage,sdc_$*,FLOW_IN=$(FINAL)/lira.odb FLOW_OUT=$@ \
+		VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(ROUTER) flow/sdc_view.tcl)
+
+$(VIEWS)/lira.v: $(FINAL)/lira.odb
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/lira.v $@
 
 $(VIEWS)/lira.lef: $(VIEWS)/lira_slow.lib
 
