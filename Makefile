@@ -371,17 +371,41 @@ $(VIEW_CHECKS)/block.%.txt: $(FINAL)/lira.odb scripts/port_slack.tcl $(SETUP) $(
 		tail -20 $(VIEW_CHECKS)/block.$*.log; echo "port slack $* failed"; rm -f $@; exit 1; \
 	fi
 
-VIEWS_CHECK = python3 scripts/check_views.py --lef $(VIEWS)/lira.lef --def $(FINAL)/lira.def \
-	--plan tests/cases/views/plan_pins.txt --router "$(ROUTER)" \
+VIEWS_CHECK = python3 scripts/check_views.py
+PIN_VIEWS = --lef $(VIEWS)/lira.lef --def $(FINAL)/lira.def --plan tests/cases/views/plan_pins.txt
+MODEL_VIEWS = --router "$(ROUTER)" \
 	$(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(VIEWS)/lira_$(corner).lib:$(VIEW_CHECKS)/block.$(corner).txt)
 
-# The broken views run first, as for check-targets.
-check-views: $(VIEWS)/lira.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(corner).lib $(VIEW_CHECKS)/block.$(corner).txt)
+# Each SDC view is read in a fresh session of the open timer with the kit's
+# Liberty and the netlist alone, and timed against the project's constraints
+# on the routed database.
+SDC_READER = sta -no_init -no_splash -exit
+SDC_READING = --netlist $(VIEWS)/lira.v --platform $(PLATFORM_DIR) --reader "$(SDC_READER)" --jobs $(THREADS)
+SDC_TIMING = --db $(FINAL)/lira.odb \
+	$(foreach view,$(SDC_VIEWS),--sdc $(subst _,:,$(patsubst lira_%.sdc,%,$(notdir $(view)))):$(view))
+
+# The broken views run first, as for check-targets. A broken SDC is read as
+# the functional view at the slow corner.
+check-views: $(VIEWS)/lira.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(corner).lib $(VIEW_CHECKS)/block.$(corner).txt) \
+		$(SDC_VIEWS) $(VIEWS)/lira.v
+	@mkdir -p $(VIEW_CHECKS)
+	@for case in tests/cases/views_bad/*.sdc; do \
+		name=$$(basename $$case .sdc); \
+		expected=$$(head -1 $$case | sed 's/^# fails: //'); \
+		log=$(VIEW_CHECKS)/bad_$$name.log; \
+		if $(VIEWS_CHECK) $(SDC_READING) --sdc func:slow:$$case --work $(VIEW_CHECKS)/bad_$$name > $$log 2>&1; then \
+			echo "FAIL $$case: the check passed a broken view"; exit 1; \
+		elif grep -q "^FAIL $$expected" $$log; then \
+			echo "PASS $$case fails on $$expected"; \
+		else \
+			cat $$log; echo "FAIL $$case: no FAIL on $$expected"; exit 1; \
+		fi; \
+	done
 	@for edits in tests/cases/views_bad/*.edits; do \
 		name=$$(basename $$edits .edits); \
 		expected=$$(head -1 $$edits | sed 's/^# fails: //'); \
 		log=$(VIEW_CHECKS)/bad_$$name.log; \
-		if $(VIEWS_CHECK) --work $(VIEW_CHECKS)/bad_$$name --edits $$edits > $$log 2>&1; then \
+		if $(VIEWS_CHECK) $(PIN_VIEWS) $(MODEL_VIEWS) --work $(VIEW_CHECKS)/bad_$$name --edits $$edits > $$log 2>&1; then \
 			echo "FAIL $$edits: the check passed a broken view"; exit 1; \
 		elif grep -q "^FAIL $$expected" $$log; then \
 			echo "PASS $$edits fails on $$expected"; \
@@ -389,7 +413,7 @@ check-views: $(VIEWS)/lira.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(
 			cat $$log; echo "FAIL $$edits: no FAIL on $$expected"; exit 1; \
 		fi; \
 	done
-	$(VIEWS_CHECK) --work $(VIEW_CHECKS)
+	$(VIEWS_CHECK) $(PIN_VIEWS) $(MODEL_VIEWS) $(SDC_READING) $(SDC_TIMING) --work $(VIEW_CHECKS)
 
 # Sign-off
 # Every stage to GDS and the hand-off views, then the project's own checks

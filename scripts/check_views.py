@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Holds the LEF abstract to the DEF and the plan's pins, and each Liberty model to the block's own port slack."""
+"""Holds the LEF abstract to the DEF and the plan's pins, each Liberty model to the block's own port slack, and each
+SDC view to a standalone reader and to sign-off's port slack."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shlex
@@ -20,6 +22,20 @@ POSITION_TOLERANCE_UM = 0.001
 # insertion delay in it, so its reset slack is no measure of the block's.
 BOUNDED_PORTS = ("rst_n", "presetn")
 SLACK_TIMEOUT_S = 600
+
+# An SDC view's slack at a port may differ from sign-off's by this much, once
+# sign-off's reconvergence credit is taken off (ps). The view's delays are
+# written to 0.01 ps.
+SDC_SLACK_TOLERANCE_PS = 0.05
+SDC_READ_TIMEOUT_S = 600
+
+# Liberty that a standalone reader of a view gets, as flow/libraries.tcl reads it
+PROCESSES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+SRAM_MASTERS = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64")
+
+# Tcl commands and words that reach outside an SDC file
+FILE_COMMANDS = {"source", "open", "exec", "load", "cd", "glob", "file", "package", "include", "socket"}
+FILE_SUFFIXES = (".tcl", ".sdc", ".lib", ".gz", ".v", ".sv", ".spef", ".lef", ".def", ".odb", ".db", ".txt", ".log")
 
 
 class Report:
@@ -318,6 +334,161 @@ def check_model(corner, block_path, model_path, report):
                                                   "" if ok else "; " + "; ".join(entry["faults"][:4])))
 
 
+# SDC views
+
+def liberty_files(platform, corner):
+    if corner not in PROCESSES:
+        raise ValueError("no corner %s" % corner)
+    process = PROCESSES[corner]
+    folder = Path(platform) / "lib" / "NLDM"
+    files = []
+    for flavour in ("LVT", "SLVT", "RVT"):
+        for group in ("SIMPLE", "AO", "OA"):
+            files.append(folder / ("asap7sc7p5t_%s_%s_%s_nldm_211120.lib.gz" % (group, flavour, process)))
+        files.append(folder / ("asap7sc7p5t_INVBUF_%s_%s_nldm_220122.lib.gz" % (flavour, process)))
+        files.append(folder / ("asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (flavour, process)))
+    files += [folder / ("%s.lib" % master) for master in SRAM_MASTERS]
+    missing = [str(path) for path in files if not path.exists()]
+    if missing:
+        raise ValueError("no Liberty " + " ".join(missing[:3]))
+    return files
+
+
+def file_references(text):
+    found = []
+    for number, line in enumerate(text.splitlines(), 1):
+        code = line.strip()
+        if not code or code.startswith("#"):
+            continue
+        commands = re.findall(r"(?:^|[\[;])\s*([^\s\[\]{};]+)", code)
+        words = re.findall(r"[^\s\[\]{}\";]+", code)
+        if any(word in FILE_COMMANDS or word.startswith(("read_", "write_")) for word in commands) or \
+                any(re.match(r"(/|~/?|\.\.?/)[\w.$]", word) or "env(" in word or word.lower().endswith(FILE_SUFFIXES)
+                    for word in words):
+            found.append("line %d: %s" % (number, code[:80]))
+    return found
+
+
+def arrivals(text):
+    return re.findall(r"^#\s+(\w+) mean insertion ([\d.]+) ps, ([\d.]+) ps early and ([\d.]+) ps late", text, re.M)
+
+
+def read_session(name, corner, sdc, netlist, platform, reader, work):
+    # Only the kit's and the SRAMs' Liberty, the netlist and the view. source
+    # and exec are taken away before the view is read, so that a view which
+    # leans on another file stops there.
+    script = work / ("read.%s.tcl" % name)
+    log = work / ("read.%s.log" % name)
+    lines = ["read_liberty %s" % path for path in liberty_files(platform, corner)]
+    lines += [
+        "read_verilog %s" % Path(netlist).resolve(),
+        "link_design lira",
+        "foreach command {source exec} {",
+        "    rename $command {}",
+        "    proc $command {args} [list error \"$command is refused in a standalone view\"]",
+        "}",
+        "puts \"sdc view: read begins\"",
+        "if {[catch {read_sdc %s} message]} {" % Path(sdc).resolve(),
+        "    puts \"sdc view: error: $message\"",
+        "}",
+        "puts \"sdc view: read ends\"",
+    ]
+    script.write_text("\n".join(lines) + "\n")
+    with open(log, "w") as stream:
+        result = subprocess.run(shlex.split(reader) + [str(script)], stdout=stream, stderr=subprocess.STDOUT,
+                                timeout=SDC_READ_TIMEOUT_S)
+    text = log.read_text()
+    begin = text.find("sdc view: read begins")
+    end = text.find("sdc view: read ends")
+    if result.returncode != 0 or begin < 0 or end < begin:
+        tail = text.splitlines()[-3:]
+        raise ValueError("the reader stopped (exit %d), see %s: %s" % (result.returncode, log, " | ".join(tail)))
+    return [line.strip() for line in text[begin:end].splitlines()[1:]
+            if re.match(r"(Warning|Error|sdc view: error)", line.strip())]
+
+
+def check_sdc_read(views, netlist, platform, reader, jobs, work, report):
+    for name, _, _, path in views:
+        text = Path(path).read_text()
+        found = file_references(text)
+        report.item("sdc/%s/file" % name, not found, "no file reference" if not found else
+                    "file reference on %s" % "; ".join(found[:3]))
+        figures = arrivals(text)
+        if figures:
+            report.info("sdc/%s/arrival" % name, ", ".join(
+                "%s mean insertion %s ps, %s ps early, %s ps late" % figure for figure in figures))
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        sessions = {name: pool.submit(read_session, name, corner, path, netlist, platform, reader, work)
+                    for name, _, corner, path in views}
+    for name, _, corner, _ in views:
+        try:
+            messages = sessions[name].result()
+            report.item("sdc/%s/read" % name, not messages, "read alone at the %s corner, %s" % (
+                corner, "no warning" if not messages else
+                "%d warnings or errors: %s" % (len(messages), "; ".join(messages[:3]))))
+        except (OSError, ValueError, subprocess.TimeoutExpired) as error:
+            report.item("sdc/%s/read" % name, False, "the check could not run: %s" % error)
+
+
+def run_sdc_slack(name, mode, corner, sdc, database, router, work):
+    out = work / ("slack.%s.txt" % name)
+    if out.exists():
+        out.unlink()
+    environment = dict(os.environ, SLACK_CORNER=corner, SLACK_MODE=mode, SLACK_DB=str(database),
+                       SLACK_SDC=str(Path(sdc).resolve()), SLACK_OUT=str(out))
+    log = work / ("slack.%s.log" % name)
+    with open(log, "w") as stream:
+        result = subprocess.run(shlex.split(router) + ["scripts/sdc_slack.tcl"], env=environment,
+                                stdout=stream, stderr=subprocess.STDOUT, timeout=SLACK_TIMEOUT_S)
+    if result.returncode != 0 or not out.exists():
+        tail = log.read_text().splitlines()[-5:]
+        raise ValueError("the timer stopped on %s (exit %d), see %s: %s" % (
+            name, result.returncode, log, " | ".join(tail)))
+    ports = {}
+    for number, line in enumerate(out.read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] != ["port"] or len(words) != 9:
+            raise ValueError("%s:%d: unreadable: %s" % (out, number, line))
+        values = [None if word == "none" else float(word) for word in words[3:]]
+        ports[words[1]] = (words[2], {"setup": values[0:3], "hold": values[3:6]})
+    if not ports:
+        raise ValueError("%s: no ports" % out)
+    return ports
+
+
+def check_sdc_slack(name, ports, report):
+    compared = 0
+    untimed = 0
+    worst = (0.0, "-")
+    credit = 0.0
+    faults = []
+    for port, (_, checks) in sorted(ports.items()):
+        for check in ("setup", "hold"):
+            view, signoff, reconvergence = checks[check]
+            if view is None and signoff is None:
+                untimed += 1
+                continue
+            if view is None or signoff is None:
+                faults.append("%s %s: %s" % (port, check, "no path under the view" if view is None
+                                             else "no path under the constraints"))
+                continue
+            compared += 1
+            gap = view - (signoff - abs(reconvergence))
+            credit = max(credit, abs(reconvergence))
+            if abs(gap) > abs(worst[0]):
+                worst = (gap, "%s %s" % (port, check))
+            if abs(gap) > SDC_SLACK_TOLERANCE_PS:
+                faults.append("%s %s: view %.3f ps, constraints %.3f ps less %.3f ps credit" % (
+                    port, check, view, signoff, abs(reconvergence)))
+    ok = compared > 0 and not faults
+    report.item("sdc/%s/slack" % name, ok,
+                "%d port checks against the project's constraints, largest difference %+.3f ps (%s), "
+                "sign-off's reconvergence credit up to %.1f ps taken off, %d untimed in both%s" % (
+                    compared, worst[0], worst[1], credit, untimed,
+                    "" if not faults else "; " + "; ".join(faults[:4])))
+
+
 # bad inputs
 
 def apply_edits(path, lef_text, libraries, work):
@@ -379,11 +550,17 @@ def drop_arc(text, pin, kind):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="design", required=True)
-    parser.add_argument("--plan", required=True)
-    parser.add_argument("--corner", action="append", required=True, metavar="NAME:LIBERTY:BLOCK_SLACK")
-    parser.add_argument("--router", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--def", dest="design")
+    parser.add_argument("--plan")
+    parser.add_argument("--corner", action="append", default=[], metavar="NAME:LIBERTY:BLOCK_SLACK")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE:CORNER:FILE")
+    parser.add_argument("--netlist")
+    parser.add_argument("--platform")
+    parser.add_argument("--reader", help="standalone timer for the SDC views, its script last")
+    parser.add_argument("--db", help="routed database for the SDC views' slack; without it only their reading is checked")
+    parser.add_argument("--router")
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits")
     args = parser.parse_args()
@@ -392,28 +569,50 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     report = Report()
     try:
+        pins = [args.lef, args.design, args.plan]
+        if any(pins) and not all(pins):
+            raise ValueError("--lef, --def and --plan go together")
+        if not any(pins) and not args.corner and not args.sdc:
+            raise ValueError("nothing to check")
+        if (args.corner or (args.sdc and args.db)) and not args.router:
+            raise ValueError("the timing models and the SDC views' slack need --router")
+        if args.sdc and not (args.netlist and args.platform and args.reader):
+            raise ValueError("--sdc needs --netlist, --platform and --reader")
         corners = [entry.split(":") for entry in args.corner]
         if any(len(entry) != 3 for entry in corners):
             raise ValueError("--corner takes NAME:LIBERTY:BLOCK_SLACK")
+        views = []
+        for entry in args.sdc:
+            fields = entry.split(":")
+            if len(fields) != 3 or fields[0] not in ("func", "shift") or fields[1] not in PROCESSES:
+                raise ValueError("--sdc takes MODE:CORNER:FILE, not %s" % entry)
+            if not Path(fields[2]).is_file():
+                raise ValueError("no SDC view %s" % fields[2])
+            views.append((Path(fields[2]).stem, fields[0], fields[1], Path(fields[2])))
         libraries = {name: Path(library) for name, library, _ in corners}
-        lef_text = Path(args.lef).read_text()
-        lef_path = Path(args.lef)
-        if args.edits:
-            lef_text = apply_edits(args.edits, lef_text, libraries, work)
-            lef_path = work / "edited.lef"
-            lef_path.write_text(lef_text)
-        lef = read_lef(lef_text)
-        design = read_def(args.design)
-        plan = read_plan(args.plan)
+        lef = lef_path = None
+        if args.lef:
+            lef_text = Path(args.lef).read_text()
+            lef_path = Path(args.lef)
+            if args.edits:
+                lef_text = apply_edits(args.edits, lef_text, libraries, work)
+                lef_path = work / "edited.lef"
+                lef_path.write_text(lef_text)
+            lef = read_lef(lef_text)
+            design = read_def(args.design)
+            plan = read_plan(args.plan)
+        elif args.edits:
+            raise ValueError("--edits needs the LEF")
     except (OSError, ValueError, AttributeError) as error:
         print("FAIL read: %s" % error)
         print("VIEWS FAIL: the inputs could not be read")
         return 2
 
-    try:
-        check_pins(lef, design, plan, report)
-    except (ValueError, KeyError, IndexError) as error:
-        report.item("lef", False, "the check could not run: %r" % error)
+    if lef:
+        try:
+            check_pins(lef, design, plan, report)
+        except (ValueError, KeyError, IndexError) as error:
+            report.item("lef", False, "the check could not run: %r" % error)
 
     for name, _, block in corners:
         try:
@@ -421,6 +620,16 @@ def main():
             check_model(name, Path(block), model, report)
         except (OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
             report.item("liberty/%s" % name, False, "the check could not run: %s" % error)
+
+    if views:
+        check_sdc_read(views, args.netlist, args.platform, args.reader, args.jobs, work, report)
+    if views and args.db:
+        for name, mode, corner, path in views:
+            try:
+                ports = run_sdc_slack(name, mode, corner, path, Path(args.db), args.router, work)
+                check_sdc_slack(name, ports, report)
+            except (OSError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
+                report.item("sdc/%s/slack" % name, False, "the check could not run: %s" % error)
 
     print("%s: %d failed" % ("VIEWS FAIL" if report.failed else "VIEWS PASS", report.failed))
     return 1 if report.failed else 0
