@@ -261,8 +261,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into
-``build/views``, and ``make check-views`` checks the LEF abstract and the
-timing models as described above.
+``build/views``, and ``make check-views`` checks the LEF abstract, the
+timing models and the SDC views.
 
 ==========================  ======================================================
 File                        Content
@@ -281,8 +281,9 @@ File                        Content
 ``lira.spef``               its parasitics, extracted with the kit's one set of
                             rules, which serve every corner
 ``lira.def``                the routed design
-``func.sdc``,               the constraints of both modes
-``shift.sdc``
+``lira_func_slow.sdc``,     the constraints of the functional and scan shift
+``lira_shift_slow.sdc``     modes at each corner (``lira_MODE_CORNER.sdc``, six
+                            files), which read without any other file
 ``clock_arrival``           the clock-arrival report at each corner (``.slow.rpt``,
                             ``.typical.rpt``, ``.fast.rpt``): each SRAM clock pin
                             against the registers that launch into it and capture
@@ -290,7 +291,103 @@ File                        Content
                             hold-buffer share
 ==========================  ======================================================
 
-The constraints read a procedure of the sign-off tool,
-``/opt/signoff/sdc.tcl``, for the mean clock arrival at the registers. Where
-the encoder core's tools lack it, the port delays can be given against the
-clock with the mean insertion delay of the table in Clocks added.
+SDC views
+~~~~~~~~~
+
+The project's own constraints count every port budget from the mean arrival
+of the clock at the block's registers. They find that arrival through the
+sign-off tool's procedure file, ``/opt/signoff/sdc.tcl``, which gives each
+port delay a reference pin on the register nearest the mean. The encoder
+core's tools have neither the file nor the routed block behind that pin, so
+we hand over the same constraints with the arrival folded into each port
+delay as a plain number against the clock. The arrival changes with the
+corner, so there is one view for each mode and corner.
+
+``flow/sdc_view.tcl`` writes a view. It opens the routed database at one
+corner with its SPEF, reads the project's constraints after the clock tree as
+sign-off does, and takes the mean arrival of each clock and the early and late
+arrival of its reference register. It then runs the constraints again in an
+interpreter of its own, in which every SDC command prints itself with its
+variables, loops and queries written out and the comments left in place.
+Clocks, uncertainty, case analysis, derates, the driving cell, the loads and
+the bounds on the resets and crossings come out as the project has them,
+each exception with its reason. We did not use the timer's ``write_sdc``,
+because it keeps the reference pin and drops the comments, and with them the
+reasons for the exceptions.
+
+Take the clock's edge at its pin as time 0, and let the reference register's
+clock arrive at E early and L late under the 5% derates. Sign-off launches an
+input from the outside register at L for setup and at E for hold, and it
+captures an output at E for setup and at L for hold. A budget D of the
+constraints therefore becomes these delays in the view:
+
+======  ============  ============
+Port    ``-max``      ``-min``
+======  ============  ============
+input   D + L         D + E
+output  D - E         D - L
+======  ============  ============
+
+At the slow corner, for example, ``clk`` reaches the reference register
+264.56 ps early and 310.49 ps late. The 505 ps of ``src_data`` becomes
+``-max 815.49`` and its 0 becomes ``-min 264.56``, and the 560 ps of
+``res_data`` becomes ``-max 295.44`` and ``-min -310.49``. Each view states
+its arrivals in its header, and they are the same in both modes:
+
+=======  ===================  ===================
+Corner   ``clk`` mean (E, L)  ``pclk`` mean (E, L)
+=======  ===================  ===================
+slow     287.52 ps            137.99 ps
+         (264.56, 310.49)     (127.22, 148.75)
+typical  223.66 ps            110.54 ps
+         (206.76, 240.56)     (102.21, 118.87)
+fast     190.38 ps            96.18 ps
+         (176.74, 204.03)     (89.14, 103.21)
+=======  ===================  ===================
+
+These means lie 6 to 17 ps after the mean insertion delays in Clocks. The
+constraints drive the clock pins through a BUFx2_ASAP7_75t_R, as they drive
+every input, while the table in Clocks and the Liberty models count from an
+ideal edge at the pin.
+
+``make check-views`` holds each view to three rules:
+
+- It refers to no other file, so it has no ``source``, no ``read_`` command
+  and no path.
+- It reads without a warning or an error in a fresh session of the open
+  timer (``sta``), which gets only the Liberty of the kit and the SRAMs at
+  the view's corner, the hand-off netlist and the view, with ``source`` and
+  ``exec`` taken away. A command that the timer does not know and an object
+  that matches nothing both fail here.
+- On the routed database with its SPEF, every port shows the same setup and
+  hold slack under the view as under the project's constraints of the same
+  mode, within 0.05 ps. Both are timed in one session. The view is read
+  first and the constraints then replace every line of it, because the timer
+  can't replace an input delay that has a reference pin.
+
+Run 18 gave the following on every port:
+
+=====  =======  ===================  =========================
+Mode   Corner   Largest difference   Reconvergence credit
+=====  =======  ===================  =========================
+func   slow     0.004 ps             up to 30.0 ps
+func   typical  0.005 ps             up to 26.6 ps
+func   fast     0.004 ps             up to 23.2 ps
+shift  slow     0.004 ps             up to 30.0 ps
+shift  typical  0.006 ps             up to 26.6 ps
+shift  fast     0.004 ps             up to 23.2 ps
+=====  =======  ===================  =========================
+
+The difference is taken after sign-off's clock reconvergence credit between
+the reference register and the register that drives an output. A view that
+counts from the clock pin can't take that credit, as the Liberty models
+can't, so it reads up to that much less slack at the outputs, which is the
+safe side. The inputs get no credit in either. Note that the sign-off command
+runs the procedures in the open timer, which picks another register as near
+the mean. At the slow corner, on the same parasitics, its early and late
+arrivals lie 1.4 ps and 1.3 ps inside those above, so the view is up to
+1.4 ps tighter than sign-off there.
+
+The check is seen to fail on a copy of the project's functional
+constraints, which source the procedure file, and on a view that names a
+port the block does not have (``tests/cases/views_bad``).
