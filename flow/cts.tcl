@@ -14,17 +14,29 @@ set_dont_use $repair_dont_use
 # clock gates
 # The RTL instantiates the kit's smallest gate, and a lane register sits
 # behind two of them. Each takes the stronger SLVT cell before the tree is
-# built, so that the tree is balanced on the delays that it will have.
+# built, so that the tree is balanced on the delays that it will have. A
+# gate that drives SRAM clock pins alone takes the SRAM gate cell.
+proc drives_sram_only {inst} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    }
+    return 1
+}
 set db [ord::get_db]
-set gate_master [$db findMaster $clock_gate_cell]
 set gates 0
+set sram_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster $gate_master
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[drives_sram_only $inst]} {
+        $inst swapMaster [$db findMaster $sram_gate_cell]
+        incr sram_gates
+    } else {
+        $inst swapMaster [$db findMaster $clock_gate_cell]
         incr gates
     }
 }
-puts "clock gates: $gates of $clock_gate_cell"
+puts "clock gates: $gates of $clock_gate_cell, $sram_gates of $sram_gate_cell"
 detailed_placement
 check_placement
 
@@ -72,8 +84,11 @@ estimate_parasitics -placement
 # outside the tuning window has each buffer of its branch tried in every LVT
 # size of sram_branch_cells. A second pass takes the pins that a change on a
 # shared branch moved out. Every branch is then kept from the repair.
-proc branch_cells {buffer} {
-    global sram_branch_cells
+proc branch_cells {cell} {
+    global sram_branch_cells sram_gate_cells
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+        return $sram_gate_cells
+    }
     return $sram_branch_cells
 }
 for {set pass 0} {$pass < 2} {incr pass} {

@@ -58,10 +58,11 @@ proc sram_only {net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![branch_cell $inst]} {
             return 0
         }
-        if {![sram_only [[$inst findITerm Y] getNet]]} {
+        set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+        if {![sram_only [[$inst findITerm $output] getNet]]} {
             return 0
         }
     }
@@ -73,14 +74,14 @@ proc shared_of {iterm} {
         return {}
     }
     set shared {}
-    set net [[[lindex $branch end] findITerm A] getNet]
+    set net [[clock_input [lindex $branch end]] getNet]
     while {[sram_only $net]} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set buffer [$driver getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        if {![branch_cell $buffer]} break
         lappend shared $buffer
-        set net [[$buffer findITerm A] getNet]
+        set net [[clock_input $buffer] getNet]
     }
     return $shared
 }

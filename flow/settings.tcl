@@ -91,6 +91,12 @@ set sram_tree_lead 3.0
 # with half a ps to spare at each end.
 set sram_eco_window {30.5 39.5}
 set sram_branch_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Each SRAM clock pin has a clock gate of its own at the end of its branch.
+# The gate drives the macro's 25 fF pin, where ICGx2 would take 80 ps with
+# a 158 ps edge at the slow corner, so it takes the strong ICGx8DC and is
+# tuned among the strong gates like a branch buffer (design review, R22).
+set sram_gate_cell ICGx8DC_ASAP7_75t_SL
+set sram_gate_cells {ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -65,15 +65,28 @@ proc outside {iterm window} {
     expr {$early < [lindex $window 0] || $early > [lindex $window 1]}
 }
 
-# A net is private to SRAM clocks when it feeds one buffer of the branch or
+# A branch is made of buffers and the SRAM's own clock gate, which the
+# clock enters at A or at CLK.
+proc branch_cell {inst} {
+    expr {[string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]]}
+}
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+# A net is private to SRAM clocks when it feeds one cell of the branch or
 # only SRAM clock pins.
 proc private {net} {
-    set buffers 0
+    set cells 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
         if {[[[$iterm getInst] getMaster] isBlock]} continue
-        incr buffers
-        if {$buffers > 1 || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+        incr cells
+        if {$cells > 1 || ![branch_cell [$iterm getInst]]} { return 0 }
+        if {[$iterm getMTerm] ne [[clock_input [$iterm getInst]] getMTerm]} { return 0 }
     }
     return 1
 }
@@ -83,10 +96,10 @@ proc branch_of {iterm} {
     while {[private $net]} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
-        set buffer [$driver getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} break
-        lappend branch $buffer
-        set net [[$buffer findITerm A] getNet]
+        set cell [$driver getInst]
+        if {![branch_cell $cell]} break
+        lappend branch $cell
+        set net [[clock_input $cell] getNet]
     }
     return $branch
 }
