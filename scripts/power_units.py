@@ -80,10 +80,8 @@ def main():
     widths = [max(len(row[i]) for row in rows + [heads]) for i in range(len(heads))]
     rule = "  ".join("=" * width for width in widths)
     text = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)), rule]
-    for row in rows[:-1]:
+    for row in rows:
         text.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
-    text.append(rule)
-    text.append("  ".join(cell.ljust(width) for cell, width in zip(rows[-1], widths)))
     text.append(rule)
     output = "\n".join(line.rstrip() for line in text) + "\n"
     if args.out:
