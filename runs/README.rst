@@ -29,6 +29,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``17_signoff``                  3      GDS, sign-off     +36.9     0         +5.4  3         0    183,123  29,086
 ``18_regfile_grid``             3      GDS, sign-off     +46.2     0         +7.0  7         0    182,879  29,054
 ``19_bank_orientation``         3      global route      +25.6     0         +8.1  18        --   182,040  28,985
+``20_sram_clock_gates``         3      GDS, power        +46.2     0         +7.7  3         0    187,292  29,476
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -44,7 +45,8 @@ passed as well with denser straps over the register files, and
 are held. The mutant tests of the review
 case are recorded in ``13_mutant_tests.rst``. Run 19 was a trial that stopped
 after the global route and its repair, whose timing it gives, and was
-dropped.
+dropped. Run 20 took the change of the SRAM clock gates to GDS and ran the
+sign-off power check alone on it.
 
 The worst setup and hold paths of a sign-off run, with the stages that take
 their delay, are written for its record by ``make worst-paths
