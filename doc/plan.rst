@@ -1102,9 +1102,11 @@ tuning and the ECO may change its size and flavour like a branch buffer.
 Sign-off times the gate's enable (clock-gating setup and hold) in every mode
 at both corners.
 
-We expect the gated pins to draw their clock power only in access cycles,
-about 38 mW less at the typical corner, estimated from run 18's enable
-activity. These power figures rest on the typical-only SRAM views and are
+We expected the gated pins to draw their clock power only in access
+cycles, about 38 mW less at the typical corner, estimated from run 18's
+enable activity. The power check of run 20 measured 117.3 mW on the
+workload, 37.7 mW less than run 18, with the SRAM views down from 42.75 to
+4.41 mW. These power figures rest on the typical-only SRAM views and are
 estimates.
 
 ``pclk`` has a small tree of its own at the west edge.
