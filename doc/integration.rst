@@ -6,9 +6,9 @@ abuts it along the block's south edge. It takes the core clock, the APB clock,
 a reset for each and one supply pair, and it is handed over as a set of views
 built from its routed database. The ports and registers are specified in the
 interface document, and the budgets behind these notes in the plan. Every
-figure below comes from the routed database of run 18 (commit ``28b7eae``),
-the signed-off run, and figures that rest on the typical-only SRAM views are
-marked as estimates.
+figure below comes from the routed database of run 21 (commit ``0297b67``),
+the signed-off run of release 1.2, and figures that rest on the typical-only
+SRAM views are marked as estimates.
 
 Pins
 ----
@@ -94,16 +94,16 @@ from the pin. The encoder core's registers on the ``src_``, ``cand_``,
 ``res_`` and ``dec_`` paths must therefore be clocked at the ``clk`` pin's
 arrival plus the mean insertion delay below, and the APB registers at the
 ``pclk`` pin's arrival plus that of ``pclk``. At the slow corner, for example,
-a core register that drives ``src_data`` is clocked 274.1 ps after the edge
+a core register that drives ``src_data`` is clocked 273.0 ps after the edge
 reaches the ``clk`` pin, and its data must reach the pin within 505 ps of
 that.
 
 =======  ==========================  ==========================  ===============  ===========
 Corner   ``clk`` mean insertion      ``pclk`` mean insertion     ``clk`` latest   ``clk`` skew
 =======  ==========================  ==========================  ===============  ===========
-slow     274.1 ps                    121.0 ps                    319.2 ps         48.5 ps
-typical  214.8 ps                    99.5 ps                     249.0 ps         39.7 ps
-fast     184.0 ps                    88.5 ps                     212.6 ps         36.1 ps
+slow     273.0 ps                    117.5 ps                    318.7 ps         46.7 ps
+typical  213.3 ps                    96.1 ps                     246.0 ps         35.5 ps
+fast     182.0 ps                    85.2 ps                     211.3 ps         33.4 ps
 =======  ==========================  ==========================  ===============  ===========
 
 The mean insertion delay is the mean over the rising-edge registers of the
@@ -112,10 +112,12 @@ counted from an ideal edge at the pin. The Liberty model of each corner
 states it in its library comment. The latest arrival and the skew over flops
 and SRAM clock pins come from the clock-arrival report of the same corner,
 which also gives each SRAM clock pin against the registers around it. At the
-slow corner, where the plan judges them, all 17 SRAM clock pins arrive 30.9
-to 39.0 ps ahead of their launching registers. The load of those pins comes
-from
-the typical-only SRAM views, so their arrivals are estimates.
+slow corner, where the plan judges them, all 17 SRAM clock pins arrive 30.1
+to 38.2 ps ahead of their launching registers. Each SRAM clock pin is driven
+by a clock gate of its own, which passes an edge only in a cycle in which the
+macro is accessed, so the pins' arrivals include the gate's delay. The load
+of those pins comes from the typical-only SRAM views, so their arrivals are
+estimates.
 
 Resets
 ------
@@ -166,15 +168,14 @@ any cell, complete them.
 functional constraints around it and the encoder core's registers clocked at
 the block's reference register, the register nearest the mean arrival from
 which the constraints count the budgets, and compares the setup and hold slack at
-every port with the block's own timing at the same corner. Run 18 gave:
+every port with the block's own timing at the same corner. Run 21 gave:
 
 =======  ================================  ===================================
 Corner   Largest difference, any port      Block's reconvergence credit
 =======  ================================  ===================================
-slow     3.4 ps                            up to 21.7 ps at data ports,
-                                           25.4 ps at ``scan_out``
-typical  2.3 ps                            up to 16.6 ps, 18.1 ps
-fast     1.7 ps                            up to 13.9 ps, 12.7 ps
+slow     3.4 ps                            up to 21.8 ps
+typical  2.3 ps                            up to 17.4 ps
+fast     1.9 ps                            up to 14.0 ps
 =======  ================================  ===================================
 
 The check allows 5 ps at each port. The difference is taken after the
@@ -226,22 +227,27 @@ In a hierarchy the static IR drop is shared between the levels, because the
 drops add. The block's share is 2.5% of the supply on each rail, 17.5 mV at
 the typical corner's 0.7 V, counted from the feed points. The encoder core's
 grid, from the chip's bumps down to these points, must keep its drop within
-the rest of the chip's budget. In run 18 the block dropped 1.83% (12.8 mV)
-on VDD, at the output FIFO's low register file, and 1.53% (10.7 mV) on VSS,
-both within its share. Both figures rest on the
+the rest of the chip's budget. In run 21 the block dropped 1.18% (8.3 mV)
+on VDD, at a cell beside the output FIFO, and 1.03% (7.2 mV) on VSS, both
+within its share. Both figures rest on the
 SRAMs' stated power and typical-only views and are estimates.
 
 =====================================  ==========  =======================
 Power on the workload, typical corner  One LIRA    Eight LIRAs in the chip
 =====================================  ==========  =======================
-total                                  155.0 mW    1,240 mW
-of it in the clock network             16.0 mW     128 mW
-supply current at 0.7 V                221 mA      1.77 A
+total                                  117.3 mW    938 mW
+of it in the clock network             16.5 mW     132 mW
+supply current at 0.7 V                168 mA      1.34 A
 =====================================  ==========  =======================
 
-The figures are from the sign-off power check of run 18 on the workload's
-activity at 891 MHz. The check counts 112.8 mW of the total in the SRAMs,
-from their typical-only views, so the figures are estimates.
+The figures are from the sign-off power check of run 21 on the workload's
+activity at 891 MHz. The check counts 74.4 mW of the total in the SRAMs, the
+specification's stated 70 mW and 4.4 mW from their typical-only views, so
+the figures are estimates. Each SRAM clock pin has a clock gate that passes
+an edge only in a cycle in which the macro is accessed, which took 37.7 mW
+off release 1.1's 155.0 mW. The power therefore follows the traffic: a
+workload that reads the source banks and the output FIFO in more cycles
+than the 10% of this one draws more.
 
 The block uses M1 to M7 for signals and M8 and M9 for its grid, so the core
 routes nothing over it.
@@ -329,23 +335,23 @@ output  D - E         D - L
 ======  ============  ============
 
 At the slow corner, for example, ``clk`` reaches the reference register
-264.56 ps early and 310.49 ps late. The 505 ps of ``src_data`` becomes
-``-max 815.49`` and its 0 becomes ``-min 264.56``, and the 560 ps of
-``res_data`` becomes ``-max 295.44`` and ``-min -310.49``. Each view states
-its arrivals in its header, and they are the same in both modes:
+263.30 ps early and 309.45 ps late. The 505 ps of ``src_data`` becomes
+``-max 814.45`` and its 0 becomes ``-min 263.30``, and the 560 ps of
+``res_data`` becomes ``-max 296.70`` and ``-min -309.45``. Each view states
+its arrivals in its header, and they are the same in both modes (run 21):
 
 =======  ===================  ===================
 Corner   ``clk`` mean (E, L)  ``pclk`` mean (E, L)
 =======  ===================  ===================
-slow     287.52 ps            137.99 ps
-         (264.56, 310.49)     (127.22, 148.75)
-typical  223.66 ps            110.54 ps
-         (206.76, 240.56)     (102.21, 118.87)
-fast     190.38 ps            96.18 ps
-         (176.74, 204.03)     (89.14, 103.21)
+slow     286.37 ps            144.45 ps
+         (263.30, 309.45)     (133.36, 155.53)
+typical  222.13 ps            112.77 ps
+         (204.01, 240.24)     (104.22, 121.31)
+fast     188.42 ps            96.60 ps
+         (174.37, 202.48)     (89.44, 103.75)
 =======  ===================  ===================
 
-These means lie 6 to 17 ps after the mean insertion delays in Clocks. The
+These means lie 6 to 27 ps after the mean insertion delays in Clocks. The
 constraints drive the clock pins through a BUFx2_ASAP7_75t_R, as they drive
 every input, while the table in Clocks and the Liberty models count from an
 ideal edge at the pin.
@@ -365,17 +371,17 @@ ideal edge at the pin.
   first and the constraints then replace every line of it, because the timer
   can't replace an input delay that has a reference pin.
 
-Run 18 gave the following on every port:
+Run 21 gave the following on every port:
 
 =====  =======  ===================  =========================
 Mode   Corner   Largest difference   Reconvergence credit
 =====  =======  ===================  =========================
-func   slow     0.004 ps             up to 30.0 ps
-func   typical  0.005 ps             up to 26.6 ps
-func   fast     0.004 ps             up to 23.2 ps
-shift  slow     0.004 ps             up to 30.0 ps
-shift  typical  0.006 ps             up to 26.6 ps
-shift  fast     0.004 ps             up to 23.2 ps
+func   slow     0.003 ps             up to 24.0 ps
+func   typical  0.007 ps             up to 17.1 ps
+func   fast     0.003 ps             up to 14.3 ps
+shift  slow     0.003 ps             up to 24.0 ps
+shift  typical  0.007 ps             up to 17.1 ps
+shift  fast     0.003 ps             up to 14.3 ps
 =====  =======  ===================  =========================
 
 The difference is taken after sign-off's clock reconvergence credit between
@@ -384,9 +390,10 @@ counts from the clock pin can't take that credit, as the Liberty models
 can't, so it reads up to that much less slack at the outputs, which is the
 safe side. The inputs get no credit in either. Note that the sign-off command
 runs the procedures in the open timer, which picks another register as near
-the mean. At the slow corner, on the same parasitics, its early and late
-arrivals lie 1.4 ps and 1.3 ps inside those above, so the view is up to
-1.4 ps tighter than sign-off there.
+the mean. At the slow corner of run 18, on the same parasitics, its early and
+late arrivals lay 1.4 ps and 1.3 ps inside those of the view, so the view was
+up to 1.4 ps tighter than sign-off there. This was not measured again on run
+21.
 
 The check is seen to fail on a copy of the project's functional
 constraints, which source the procedure file, and on a view that names a

@@ -1000,7 +1000,8 @@ a spread load the drop goes with the square of the feed pitch, so 30 um gives
 M8 and M9 are denser over the macro row. These figures are the plan's
 estimate. The sign-off IR check of run 18 gave 1.83% on VDD and 1.53% on
 VSS, with the worst VDD point at the output FIFO's own supply pins, which is
-why the straps over the register files stand twice as close.
+why the straps over the register files stand twice as close. With the SRAM
+clock gates, run 21 gave 1.18% and 1.03%.
 
 Clock plan
 ----------

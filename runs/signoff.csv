@@ -4,16 +4,16 @@ lira,bench_cu_interval_mean,157
 lira,bench_cycles,81915
 lira,bench_reload_latency_max,69
 lira,bench_residual_latency_max,127
-lira,cell_area_um2,29053.8
+lira,cell_area_um2,29475.8
 lira,core_area_um2,85080.7
 lira,die_area_um2,87728.4
 lira,excepted_endpoints,268
 lira,exceptions,15
-lira,hold_slack_ns,0.0059
+lira,hold_slack_ns,0.006426
 lira,max_delays_ns,1.1
 lira,period_ns,1.122
-lira,power_mw,154.957
-lira,setup_slack_ns,0.061273
-lira,synth_cells,166443
-lira,timed_endpoints,148819
-lira,wire_length_um,1.66245e+06
+lira,power_mw,117.299
+lira,setup_slack_ns,0.05724
+lira,synth_cells,170328
+lira,timed_endpoints,148937
+lira,wire_length_um,1.67541e+06

@@ -12,50 +12,52 @@ clock, an APB port on its own 100 MHz clock, and 15 SRAM macros. `LANES` is 3.
 
 ![Routed layout](doc/layout.png)
 
-The routed design of release 1.1 (commit `28b7eae`, run 18): the line buffer
+The routed design of release 1.2 (commit `0297b67`, run 21): the line buffer
 and both source banks along the north edge, the checkpoint stack at the
 north-east corner, the output FIFO above the residual pins, and every data
-port on the south edge. `doc/placement_units.png` shows the placement of run
-09 coloured by unit.
+port on the south edge. `doc/placement_units.png` shows the same database
+with its cells coloured by unit. Both pictures are redrawn by every
+`make signoff`.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit `28b7eae`, tagged `v1.1`, and it is **signed off**.
-`make signoff THREADS=8 SIGNOFF_RUN_CORES=10 SIGNOFF_FLAGS=--record` ran on a
-clean checkout of that commit with the locked limits beside it, rebuilt every
-stage to GDS and the hand-off views, passed the project's own checks (scan
-shift, four-state reset, floorplan, targets, views) and ended with
-`SIGNOFF PASS lira` (`runs/18_regfile_grid.rst`). The hand-off views come
-from that run's routed database. Run 17 had already passed on `5d597fe`, and
-release 1.1 adds denser power straps over the two register files, which took
-the VDD drop from 2.26% to 1.83%, and a bench case with a long reload.
+A release is named by its commit. `git checkout <commit>` followed by
+`make signoff` rebuilds it from the committed files.
 
-Release 1.0 (commit `3852212`, tagged `v1.0`) was not signed off. Its run
-failed the slew at 102 scan-enable pins and lost its report when the machine
-ran out of memory (`runs/14_release.rst`). Run 16 fixed the slew, and runs
-17 and 18 ran with nothing else on the machine.
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.2 | `0297b67` | 21 (`runs/21_release.rst`) | **SIGNOFF PASS** | a clock gate at each SRAM clock pin, which took the workload power from 155.0 to 117.3 mW; SDC views that read without the sign-off procedures; the pictures redrawn by the sign-off run |
+| 1.1 | `28b7eae` | 18 (`runs/18_regfile_grid.rst`) | **SIGNOFF PASS** | denser power straps over the register files (VDD drop 2.26% to 1.83%); a restart case with a reload of A = 255 |
+| 1.0 | `3852212` | 14 (`runs/14_release.rst`) | not signed off | the dirty-region restart (command 3 and its reload); the run failed the slew at 102 scan-enable pins and lost its report when the machine ran out of memory |
+
+Release 1.2 ran `make signoff THREADS=8 SIGNOFF_RUN_CORES=10
+SIGNOFF_FLAGS=--record` on a clean checkout of its commit with the locked
+limits beside it. It rebuilt every stage to GDS and the hand-off views,
+passed the project's own checks (scan shift, four-state reset, floorplan,
+targets, views) and ended with `SIGNOFF PASS lira`. The hand-off views come
+from that run's routed database.
 
 ## Targets and results
 
-Figures are from run 18 on commit `28b7eae`. Timing is at the slow corner
+Figures are from run 21 on commit `0297b67`. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV unless stated. Every figure through an SRAM,
 the power and the IR drop rest on the SRAMs' typical-only views and stated
 power, and are estimates.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 30 ps uncertainty | 1122 ps (891 MHz) | worst +61.3 ps in func, +905.4 ps in shift (estimate through the SRAMs) | `signoff` slack |
-| Hold at every corner | not negative | worst +5.9 ps (fast corner), +14.1 ps (typical), +27.8 ps (slow) | `signoff` slack |
-| Port budgets (src 505, cand 450, res 560, dec 450 ps; APB 5 ns) | as stated | in the SDC from the mean clock arrival, met in every mode and corner; port-register skew 9.2 ps | `signoff` sdc, slack and clocks |
-| Slew, capacitance, fanout | the kit's limits | worst slew 258.7 ps against 320 ps, no pin over | `signoff` electrical |
-| Skew over flops and SRAM clock pins | 80 ps | 48.5 ps slow, 36.1 ps fast | `make check-targets` |
-| Insertion delay | at most 350 ps | 319.2 ps slow, 212.6 ps fast | `make check-targets` |
-| SRAM clock pins ahead of their launching registers | 30 to 40 ps | 30.9 to 39.0 ps on all 17 pins | `make check-targets` |
-| Hold buffers | under 10% of cell area | 0.59% (2,836 cells) | `make check-targets` |
+| Setup, slow corner, 5% OCV, 30 ps uncertainty | 1122 ps (891 MHz) | worst +57.2 ps in func, +884.4 ps in shift (estimate through the SRAMs) | `signoff` slack |
+| Hold at every corner | not negative | worst +6.4 ps (fast corner), +14.2 ps (typical), +26.3 ps (slow) | `signoff` slack |
+| Port budgets (src 505, cand 450, res 560, dec 450 ps; APB 5 ns) | as stated | in the SDC from the mean clock arrival, met in every mode and corner; port-register skew 5.5 ps | `signoff` sdc, slack and clocks |
+| Slew, capacitance, fanout | the kit's limits | worst slew 244.9 ps against 320 ps, no pin over | `signoff` electrical |
+| Skew over flops and SRAM clock pins | 80 ps | 46.7 ps slow, 33.4 ps fast | `make check-targets` |
+| Insertion delay | at most 350 ps | 318.7 ps slow, 211.3 ps fast | `make check-targets` |
+| SRAM clock pins ahead of their launching registers | 30 to 40 ps | 30.1 to 38.2 ps on all 17 pins, each behind its own clock gate | `make check-targets` |
+| Hold buffers | under 10% of cell area | 0.49% (2,344 cells) | `make check-targets` |
 | SLVT share | at most 25% of cells | 2.8% | `make check-targets` |
-| Starting utilization | 52% | 51.8% (core 390.96 x 217.62 um, 1.80:1) | `make check-targets`, `make check-floorplan` |
-| Static IR drop | 2.5% per rail | VDD 1.83% (12.8 mV), VSS 1.53% (10.7 mV), fed at 13 x 7 points on M9 | `signoff` ir |
-| Power, workload at 891 MHz, typical corner | (figure) | 155.0 mW | `signoff` power |
+| Starting utilization | 52% | 52.2% (core 390.96 x 217.62 um, 1.80:1) | `make check-targets`, `make check-floorplan` |
+| Static IR drop | 2.5% per rail | VDD 1.18% (8.3 mV), VSS 1.03% (7.2 mV), fed at 13 x 7 points on M9 | `signoff` ir |
+| Power, workload at 891 MHz, typical corner (goal) | at most 124 mW | 117.3 mW (155.0 mW in release 1.1) | `signoff` power and goals |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | `signoff` routing, `make check-floorplan` |
 | Scan | 16 chains, 15 on `clk` and 1 on `pclk` | 16 chains flush in simulation, 35,854 scan flops | `make scan-shift` |
 | No control output unknown after reset | none | none, on the RTL and the routed netlist | `make reset-x` |
@@ -63,39 +65,44 @@ power, and are estimates.
 | Slowest CU | at most 400 cycles | 388 in the workload run, 390 over every run without stalls | `signoff` bench and goals |
 | Dirty-region restart | bit-exact, first CU within 800 cycles of the reload | bit-exact in the restart runs, 69 cycles | `signoff` bench |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `signoff` coverage |
-| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 95% (19 of 20) | `signoff` mutants |
+| Mutants | 85% of all, 70% in control logic | 97% (29 of 30), 95% (19 of 20) | `signoff` mutants |
 | Gate-level bench | every run on both netlists | 24 of 24 | `signoff` gatesim |
 | DRC | no class beyond a stock block's | none beyond (184 of 920 windows) | `signoff` drc |
 | LVS, equivalence, crossings, structure, grid, macros, routing | pass | pass | `signoff` |
 | Clocks, constraints' audits, exceptions | pass | pass, 15 exceptions each with its reason | `signoff` |
-| Hand-off views | LEF pins and order, timing models against the block | pass, models within 3.4 ps of the block | `make check-views` |
-| Global routing | no overflow before detailed routing | **7 tracks** over derated capacity at the first route, 2 after repair, all with free tracks (open) | route stage |
-| Size | 167,000 cells planned (at most 250,500) | 166,059 | `signoff` size |
+| Hand-off views | LEF pins and order, timing models and SDC views against the block | pass, models within 3.4 ps and SDC views within 0.007 ps of the block | `make check-views` |
+| Global routing | no overflow before detailed routing | **3 tracks** over derated capacity at the first route, 3 after repair, all with free tracks (open) | route stage |
+| Size | 167,000 cells planned, 334,000 in the limits (twice the plan), at most 501,000 in the check | 169,950, buffers and ties aside | `signoff` size |
 | Die area (goal) | at most 87,730 um2 | 87,728 um2 | `signoff` goals |
-| Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | run 18 |
+| Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | run 21 |
 
 ## Status
 
 The RTL, the reference model, the testbench, the constraints, the flow to
 GDS and the hand-off views are in place, and `make signoff` rebuilds them
-from a clean checkout. Release 1.1 is signed off. The one RTL change since
-freeze, command 3 with its reload of the neighbours for a dirty-region
-restart, was specified and reviewed before its RTL (`doc/design_review.rst`,
-L1 and R14 to R21).
+from a clean checkout. Release 1.2 is signed off. Two RTL changes have been
+made since freeze, each specified and reviewed before its RTL
+(`doc/design_review.rst`): command 3 with its reload of the neighbours for a
+dirty-region restart (L1 and R14 to R21), and the clock gates at the SRAM
+clock pins (R22 to R24), whose reason is the power breakdown of run 18 in
+`runs/20_sram_clock_gates.rst`.
 
 Open, listed in `signoff/pending` with its figure and cause:
 
 * Global routing ends a few tracks over the router's derated capacity, all
   with free tracks, and detailed routing finishes with no fault. Three
   changes of placement and routing reserve took it from 65 tracks to 2 or 3,
-  and a fourth was tried and dropped (`runs/12_overflow.rst`,
-  `runs/17_signoff.rst`).
+  a zero reserve over the macros and a source macro turned to face its
+  readers were tried and dropped (`runs/12_overflow.rst`,
+  `runs/17_signoff.rst`, `runs/19_bank_orientation.rst`).
 
-Four mutants survive the bench. `runs/13_mutant_tests.rst` shows for each why
-no test at the ports can catch it.
+Two mutants survive the bench in run 21's sample, both argued in
+`runs/13_mutant_tests.rst`. The bench and its cases are locked for this
+release, so no test was added for them.
 
-The RTL and the outline (390.96 x 217.62 um of core, 395.28 x 221.94 um of
-die) are frozen; `doc/plan.rst` (RTL freeze) says what a later change needs.
+The outline (390.96 x 217.62 um of core, 395.28 x 221.94 um of die) is
+frozen with the RTL; `doc/plan.rst` (RTL freeze) says what a later change
+needs.
 
 ## Layout of the repository
 
@@ -139,8 +146,8 @@ views`), then runs the scan shift simulation (`make scan-shift`), the
 four-state reset check on the routed netlist (`make reset-x`), the floorplan
 check, the clock-arrival report with the check of the targets that the
 sign-off command does not measure (`make check-targets`), the check of the
-LEF abstract and the timing models against the routed design
-(`make check-views`), and the full
-`signoff run signoff/lira.toml`. Each of the project's checks is first seen
-to fail on its bad inputs in `tests/cases`. `make picture` draws the routed
-layout.
+LEF abstract, the timing models and the SDC views against the routed
+design (`make check-views`), and the full `signoff run signoff/lira.toml`.
+Each of the project's checks is first seen to fail on its bad inputs in
+`tests/cases`. It also redraws the routed layout and the placement coloured
+by unit (`make pictures`) into `doc/`.
