@@ -268,21 +268,23 @@ bits are decoded. An access to any other address, unaligned ones included,
 reads 0, writes nothing and returns ``pslverr`` = 1. Writes to the read-only
 registers are ignored without an error.
 
-=======  ==============  ====  ================================================
-Offset   Name            Type  Fields
-=======  ==============  ====  ================================================
-0x000    ``CTRL``        RW    [0] ENABLE
-0x004    ``SLICE_QP``    RW    [5:0] slice QP, 0 to 51 (larger values count as 51)
-0x008    ``PIC_WIDTH``   RW    [11:0] picture width in samples, a multiple of 8
-0x00C    ``PIC_HEIGHT``  RW    [11:0] picture height in samples, a multiple of 8
-0x010    ``STATUS``      RO    [0] ENABLED, [1] READY (init set built), [2] BUSY
-0x014    ``ERROR``       W1C   [0] COUNT, [1] MODE, [2] ORDER, [3] CONFIG,
-                               [4] COMMAND
-0x018    ``IRQ_ENABLE``  RW    [4:0] one enable per ``ERROR`` bit
-0x01C    ``CU_COUNT``    RO    decisions issued since the last enable
-0x020    ``SPS_TOOLS``   RO    fixed tool bits (see below)
-0x024    ``ID``          RO    [7:0] 0x4C, [11:8] ``LANES``
-=======  ==============  ====  ================================================
+=======  ===================  ====  ================================================
+Offset   Name                 Type  Fields
+=======  ===================  ====  ================================================
+0x000    ``CTRL``             RW    [0] ENABLE
+0x004    ``SLICE_QP``         RW    [5:0] slice QP, 0 to 51 (larger values count as 51)
+0x008    ``PIC_WIDTH``        RW    [11:0] picture width in samples, a multiple of 8
+0x00C    ``PIC_HEIGHT``       RW    [11:0] picture height in samples, a multiple of 8
+0x010    ``STATUS``           RO    [0] ENABLED, [1] READY (init set built), [2] BUSY
+0x014    ``ERROR``            W1C   [0] COUNT, [1] MODE, [2] ORDER, [3] CONFIG,
+                                    [4] COMMAND
+0x018    ``IRQ_ENABLE``       RW    [4:0] one enable per ``ERROR`` bit
+0x01C    ``CU_COUNT``         RO    decisions issued since the last enable
+0x020    ``SPS_TOOLS``        RO    fixed tool bits (see below)
+0x024    ``ID``               RO    [7:0] 0x4C, [11:8] ``LANES``, [15:12] revision
+0x028    ``CU_INTERVAL_MAX``  RO    [15:0] largest CU interval since the last
+                                    enable, in ``clk`` cycles
+=======  ===================  ====  ================================================
 
 ``SLICE_QP``, ``PIC_WIDTH`` and ``PIC_HEIGHT`` are configuration. They read
 back as written. The core uses ``SLICE_QP`` up to 51, and the picture size
@@ -297,7 +299,8 @@ smoothing disabled; bit 2 (explicit RDPCM), bit 5 (bypass alignment) and bit 7
 (extended precision) are 0.
 
 The status seen on APB lags the core: ``STATUS`` by at most 3 ``pclk``
-cycles, ``CU_COUNT`` by at most 10, and an error reaches ``ERROR`` within 5.
+cycles, ``CU_COUNT`` and ``CU_INTERVAL_MAX`` by at most 10, and an error
+reaches ``ERROR`` within 5.
 A write to ``CTRL`` reaches the core within 3 ``clk`` cycles.
 
 ``STATUS.BUSY`` is 1 while a source beat, candidate word, CU, residual word
@@ -307,6 +310,70 @@ ENABLE falls and restarts from 0 at the next enable.
 ``irq`` is 1 while any ``ERROR`` bit with its enable set is 1. An error that
 arrives in the same ``pclk`` cycle as a write of 1 to clear its bit leaves the
 bit set, so no error is lost.
+
+``ID`` bits 15:12 give the revision of the register map. It reads 1 in this
+design. The revision before it (0) has no ``CU_INTERVAL_MAX``, and there an
+access to 0x028 returns ``pslverr`` = 1 like any other unmapped address.
+
+CU interval register
+--------------------
+
+``CU_INTERVAL_MAX`` lets software confirm the CU rate that the block has
+sustained. A CU interval is the number of ``clk`` cycles between the ``dec_``
+transfers of two consecutive CUs. The register holds the largest interval
+since ENABLE last rose, in bits 15:0, and bits 31:16 read 0. It counts every
+cycle between the two transfers, stalls included, so a ``dec_ready`` held at 0,
+a source stream that runs dry or a restart all lengthen the interval in
+which they fall. An interval of 65,535 cycles or more reads 0xFFFF.
+
+The register is 0 from the rise of ENABLE until the second decision after it,
+since the first decision only starts the first interval. The decision count
+and the largest interval are taken in the same ``clk`` cycle, and both cross
+to ``pclk`` in one snapshot, so every snapshot holds a matching pair. The two
+APB reads are separate, though, and a new snapshot can land between them.
+Software that needs a consistent pair reads ``CU_COUNT``, then
+``CU_INTERVAL_MAX``, then ``CU_COUNT`` again, and repeats the three reads
+until both counts agree. The largest interval changes only at a decision, in
+the same cycle as the count, so equal counts mean that the interval belongs
+to that count.
+
+Every interval counts, including the two that the CU interval limits leave
+out: the one that ends at the first CU of a CTU with a reload, and the one
+that ends at the first CU after a CTU with fewer than 16 CUs inside the
+picture. To compare the block with the 400-cycle limit, software enables the
+block, streams without restarts, with ``res_ready`` and ``dec_ready`` at 1
+and in a picture whose width is a multiple of 64, and then reads the
+register.
+
+==============================  ==============================================
+Event                           ``CU_INTERVAL_MAX``
+==============================  ==============================================
+ENABLE rises                    0, and the next decision starts the first
+                                interval
+``dec_`` transfer               the interval that it ends is taken into the
+                                maximum, saturating at 0xFFFF
+ENABLE falls, also mid-CU       keeps its value until ENABLE rises again; the
+                                dropped CU ends no interval
+restart (command 3)             no special case: the interval that ends at the
+                                reloaded CTU's first CU counts, with the drain
+                                and the reload in it
+``rst_n`` alone                 reads 0 from the time the reset reaches
+                                ``pclk`` until the core reports again, and the
+                                core starts again from 0 (it sees ENABLE rise
+                                if ENABLE is 1)
+``presetn`` alone               reads 0 (its reset value) until the first
+                                snapshot after the reset, which returns the
+                                value that the core kept; ENABLE falls, so
+                                the value then holds until the next enable
+both resets                     0 until the next enable and its second
+                                decision
+==============================  ==============================================
+
+An access in the first cycle after either reset ends completes normally: a
+read of 0x028 returns the value of the table above, which is 0 until the
+first snapshot arrives, and never ``pslverr``. ``CU_COUNT`` behaves the same
+way at each event, so the pair stays consistent across every row of the
+table.
 
 Errors
 ------

@@ -714,7 +714,7 @@ Crossings
    * - five error events
      - to ``pclk``
      - toggle synchronizer for each event
-   * - ``CU_COUNT``
+   * - ``CU_COUNT``, and ``CU_INTERVAL_MAX`` from the first ECO on
      - to ``pclk``
      - snapshot by request and acknowledge, requested from the ``pclk`` side
    * - ``rst_n``, ``presetn``
@@ -1178,3 +1178,138 @@ Crossings between ``clk`` and ``pclk`` are bounded by a maximum delay of
 1.1 ns that ignores clock latency, with no hold check, and so are the reset
 pins into their synchronizers. LIRA is one flat level, so timing across a
 hierarchy has nothing to check here.
+
+First functional ECO: CU interval register
+------------------------------------------
+
+Release 1.2 is the frozen design. Its RTL and flow scripts stay as they are,
+so that make rebuilds its routed database, and the change below is made as an
+ECO on that database. Software gets a register that shows the CU rate that
+the block has sustained, which until now was seen only in simulation.
+
+Change
+~~~~~~
+
+``CU_INTERVAL_MAX`` (0x028) holds the largest CU interval since ENABLE last
+rose, and ``ID[15:12]`` reads 1 so that software can tell the revision from
+release 1.2. The interface document gives the register's behaviour at every
+event and reset. No port, pin, clock, macro or outline changes.
+
+The sequencer measures the interval next to ``cu_total``, the decision count
+behind ``CU_COUNT``, from the same registered ``dec_`` transfer
+(``decision_sent``). A 16-bit counter restarts at 1 in the cycle after each
+transfer and otherwise counts up, stopping at 0xFFFF. At a transfer the
+counter holds the cycles since the previous one, and the maximum takes it
+when it is larger and when a previous transfer has been seen since the
+enable. The rise of ENABLE clears the maximum and the seen flag in the same
+cycle in which it clears ``cu_total``, and the core reset clears all three.
+The maximum and the count therefore always change in the same cycle.
+
+Registers and cones
+~~~~~~~~~~~~~~~~~~~
+
+The cell counts below are our estimates before synthesis. The ECO's run
+record gives the counts that the change really took.
+
+====================================================  =====  =====  ===================================
+Registers                                             Flops  Clock  Change
+====================================================  =====  =====  ===================================
+``u_sequencer.cu_interval[15:0]``                     16     clk    new: cycles since the last transfer
+``u_sequencer.cu_interval_max[15:0]``                 16     clk    new: largest interval
+``u_sequencer.cu_interval_open``                      1      clk    new: a transfer seen since enable
+``u_cdc.u_decision_count.captured[47:32]``            16     clk    new: snapshot word widened
+``u_cdc.u_decision_count.destination_value[47:32]``   16     pclk   new: snapshot copy widened
+``u_apb_regs.prdata[15:0]``                           16     pclk   read mux: 0x028, and ID bit 12
+``u_apb_regs.pslverr``                                1      pclk   decode: 0x028 is mapped
+====================================================  =====  =====  ===================================
+
+That is 65 new flops (49 on ``clk``, 16 on ``pclk``) and 17 registers whose
+fan-in cones change. The new logic is a 16-bit saturating incrementer, a
+16-bit compare and its load mux in the sequencer (about 120 gates), and the
+load enables of the 32 new snapshot flops (about 32 gates). The 17 changed
+cones are the read mux of ``prdata`` bits 15 to 0 and the address decode of
+``pslverr``. Each is copied whole from the new synthesis, up to about 24 gates
+a bit, so up to about 400 gates, and the gates of the old cones that nothing
+else reads are swept. Every other register keeps its cone, since the
+configuration, status, errors and the upper 16 bits of ``prdata`` (0 at
+0x028 as before) do not change.
+
+Crossing
+~~~~~~~~
+
+``CU_INTERVAL_MAX`` crosses in the snapshot that already carries
+``CU_COUNT``, widened from 32 to 48 bits, with the maximum in bits 47:32.
+The scheme is unchanged: the ``pclk`` side flips a request, the ``clk`` side
+sees it through two flops and loads ``captured`` in that cycle, then flips an
+acknowledge, and the ``pclk`` side loads its copy once the acknowledge has
+crossed back through two flops. The word is stable from its capture until the
+next request, which comes only after the copy is loaded, so the 16 new bits
+have the same settling time as the 32 old ones, more than three ``pclk``
+cycles, against the 1.1 ns maximum delay that bounds every crossing path.
+Both halves are loaded by the same enable in the same cycle, so a copy never
+mixes two snapshots. The new flops of ``captured`` have no reset, as the old
+ones, and the copy's new flops are reset by either reset, so the reset
+behaviour of the pair is that of ``CU_COUNT``. The crossing stays a
+qualified crossing of the sign-off configuration, from the same
+``captured`` register name.
+
+ECO flow
+~~~~~~~~
+
+The ECO has its own build folder and sign-off level, ``lira_eco1``, with the
+block's limits.
+
+#. make builds release 1.2's routed database from the frozen scripts.
+#. make copies ``rtl/`` and ``tb/``, applies the RTL patch and the testbench
+   patch from ``eco/`` to the copies, and synthesizes the patched RTL with
+   the release's synthesis script and constraints.
+#. The logic step compares the two synthesized netlists register by
+   register. A register whose fan-in cone differs, or that is new, has its
+   cone copied from the new netlist into the routed database, with its
+   leaves joined to the nets of the matching registers, ports and macro
+   pins. New registers become mux-scan flops as in the scan swap, each
+   stitched into the chain of a nearby flop of its own clock on an ungated
+   branch, right after that flop, and hung on that flop's clock-tree leaf and
+   ``scan_en`` net. Gates that drive nothing any more are swept. The chain
+   file is written again for the scan shift simulation.
+#. The placement step removes the filler cells, puts each new cell next to
+   the cells that it connects to and legalizes with every unchanged cell
+   locked, so that only new cells move.
+#. The routing step runs an incremental global route over the new and
+   changed nets, repairs hold at the fast corner with buffers alone, puts
+   the fillers back, routes in detail, and checks antennas.
+#. The final step writes the DEF, netlist, parasitics and GDS as the
+   release does, and the equivalence checker proves the ECO netlist equal
+   to the patched RTL.
+
+Each step saves its database, so a change to a later step starts from the
+one before it.
+
+Frozen items and own targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration of the ECO compares the final layout with release
+1.2's routed DEF and keeps the ports, pin shapes, pin order, outline,
+placement, clock tree, and the M8 and M9 power grid. The exceptions are the
+swept gates, which the placement comparison counts as removed, and the new
+flops, which the clock-tree comparison counts as added sinks. No start cell
+may move.
+
+=================  =====  ================================================
+Figure             Bound  Reason
+=================  =====  ================================================
+``cells_added``    700    65 flops, about 150 gates of new logic, up to
+                          about 400 gates of copied cones, and at most one
+                          hold buffer for each new flop, about 680 in all
+``cells_moved``    0      unchanged cells are locked through legalization
+``nets_rerouted``  1,500  the nets of the added cells (700), the nets that
+                          gain a pin at the cone leaves, clock leaves, scan
+                          and ``scan_en`` (about 200), the nets that lose a
+                          pin to a swept gate (about 300), and about 300 for
+                          the neighbours that the detailed router repairs
+``power_mw``       124    the block's power goal of release 1.2, on the
+                          same workload run
+=================  =====  ================================================
+
+Every other limit is that of the block. Mutants and coverage run on the
+patched RTL with the patched testbench.
