@@ -388,3 +388,118 @@ buffers, so the pins' lead does not shrink and hold at the SRAM inputs keeps
 its margin. The 38 mW saving holds: run 18's enable duties of 0.012%
 (checkpoints), 0.20% (line buffer), 10.06% (source banks) and 10.0% (output
 FIFO) give 38.3 mW less.
+
+Review of the first functional ECO
+----------------------------------
+
+The ECO that adds ``CU_INTERVAL_MAX`` was reviewed before its patch was
+written, against the requirements, the plan's ECO section and the interface
+document alone, by working each case below by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The core holds ``CU_COUNT`` 1,000 and a maximum of 250 with ENABLE
+       at 0. Software reads 1,000, then ``presetn`` clears the ``pclk`` copy
+       to 0 and 0, software reads the maximum as 0 before the next snapshot
+       lands, and the third read gives 1,000 again. The counts agree, so the
+       three-read rule accepts a pair that no snapshot held. A fall and rise
+       of ENABLE between the reads can do the same once the new count climbs
+       back.
+     - medium
+     - The interface adds a second rule: repeat while the count is 2 or more
+       and the maximum is 0, which no snapshot can hold. It states that the
+       rule assumes no rise of ENABLE and no ``rst_n`` between the reads.
+     - testbench, APB reset between the reads of a pair
+   * - E2
+     - At 3840 x 2120 every bottom-row CTU holds 8 CUs, and the interval
+       after it (about 515 cycles of bank release and 768 beats) is one of
+       the plan's excluded intervals, so the register reads over 400 although
+       the limits hold. The interface's recipe for the 400-cycle check asked
+       only for a width that is a multiple of 64, and left out that inputs
+       must stay valid.
+     - medium
+     - The recipe asks for a picture in which every CTU holds 16 CUs or more
+       and for inputs always valid and outputs always ready.
+     - interface text; testbench runs compare the register with the
+       bench's own largest interval, whatever the picture
+   * - E3
+     - The placement step removes the fillers and the routing step puts them
+       back, so fillers of release 1.2 at sites that new cells take vanish
+       and the frozen placement comparison counts them as removed.
+     - medium
+     - The fillers that give their sites to new cells are listed with the
+       swept gates as removed cells, with their reason.
+     - ``lira_eco1`` frozen check
+   * - E4
+     - The new loads go on shared nets (the snapshot's load enable grows from
+       32 to 48 loads, ``decision_sent`` gains three users). Synthesis buffers
+       these nets differently, so the cones of ``captured[31:0]``,
+       ``destination_value[31:0]`` and ``cu_total`` differ in structure, and
+       copying them would add up to 96 cones against a bound with 20 cells to
+       spare.
+     - medium
+     - The logic step leaves buffers and inverter pairs out of the cone
+       comparison and prints the registers that it copies, which the run
+       record compares with the plan's 17 and 65.
+     - the logic step's list in the ECO's run record; equivalence of the ECO
+       netlist with the patched RTL
+   * - E5
+     - New flops hung each on the leaf of some nearby flop can land on
+       different leaves, and the short paths from ``cu_interval`` to
+       ``cu_interval_max`` and on to ``captured[47:32]`` then see tens of ps
+       of skew, more than one hold buffer a flop. The new scan links exist
+       only in shift, which a repair in the functional constraints misses.
+     - medium
+     - Each new flop hangs on the leaf of the old register next to which it
+       works (``cu_total``, the old bits of ``captured`` and
+       ``destination_value``) and is stitched after a flop on that leaf. Hold
+       is repaired in both modes' constraints.
+     - ``lira_eco1`` hold in both modes at both corners
+   * - E6
+     - The power bound of 124 mW is 6.7 mW above release 1.2's 117.3 mW,
+       while the change adds about 0.1 mW, so the goal alone would not show
+       a mistake such as a clock gate left open.
+     - low
+     - None to the goal, which is the release's power target. The run record
+       compares the ECO's figure with 117.3 mW and the change's share.
+     - ``lira_eco1`` power check and the run record
+   * - E7
+     - The crossing text gave the new snapshot bits more than three ``pclk``
+       cycles to settle. An acknowledge that toggles just before a ``pclk``
+       edge has the copy loaded one or two cycles after the capture. The
+       conclusion against the 1.1 ns bound holds.
+     - low
+     - The plan says at least one ``pclk`` cycle.
+     - text only
+   * - E8
+     - The interface left open what an access returns when its setup phase
+       falls while ``presetn`` still holds the APB registers in reset, which
+       are the cones that the ECO rebuilds. A read of 0x02C completing as the
+       reset ends must still return ``pslverr``.
+     - low
+     - The interface states that such an access waits with ``pready`` at 0
+       and completes with the register table's value and error.
+     - testbench, reads of 0x024, 0x028 and 0x02C started in the cycles
+       around the end of an APB reset
+
+The other cases gave no fault. Intervals of exactly 65,535 cycles and longer
+read 0xFFFF, and transfers in consecutive cycles give 1. APB cannot hold
+ENABLE at 0 for less than two ``pclk`` cycles, so the core always sees both
+the fall and the rise, and a dropped CU ends no interval. A reset in the
+middle of a snapshot, alone or with the other, puts the ``clk`` end into
+reset before the ``pclk`` end leaves it, so no stale request is captured, and
+a false acknowledge at reset entry only reloads the same stable word. The
+restart interval counts, as documented. Each new flop stays in its own
+domain, is no synchronizer's first stage and sits ahead of any lockup latch.
+The widened crossing has no hold check by design. Ports, pins, outline, clock
+tree and the M8 and M9 grid fit a change that needs no pin. The flop, cone
+and bound arithmetic adds up, and the 10-cycle lag holds, since the oldest
+value read is about 8 ``pclk`` cycles old with the registered ``prdata``.

@@ -332,17 +332,23 @@ and the largest interval are taken in the same ``clk`` cycle, and both cross
 to ``pclk`` in one snapshot, so every snapshot holds a matching pair. The two
 APB reads are separate, though, and a new snapshot can land between them.
 Software that needs a consistent pair reads ``CU_COUNT``, then
-``CU_INTERVAL_MAX``, then ``CU_COUNT`` again, and repeats the three reads
-until both counts agree. The largest interval changes only at a decision, in
-the same cycle as the count, so equal counts mean that the interval belongs
-to that count.
+``CU_INTERVAL_MAX``, then ``CU_COUNT`` again. It repeats the three reads
+while the two counts differ, and also while the count is 2 or more and the
+maximum reads 0, which no single snapshot can hold. The largest interval
+changes only at a decision, in the same cycle as the count, so equal counts
+mean that the interval belongs to that count. The second rule covers an APB
+reset between the reads, which clears the ``pclk`` copy until the next
+snapshot returns the same count. The rule assumes that neither ENABLE rises
+nor ``rst_n`` acts between the first and the third read, since the count
+could then climb back to its old value.
 
 Every interval counts, including the two that the CU interval limits leave
 out: the one that ends at the first CU of a CTU with a reload, and the one
 that ends at the first CU after a CTU with fewer than 16 CUs inside the
 picture. To compare the block with the 400-cycle limit, software enables the
-block, streams without restarts, with ``res_ready`` and ``dec_ready`` at 1
-and in a picture whose width is a multiple of 64, and then reads the
+block, keeps ``src_`` and ``cand_`` valid and ``res_`` and ``dec_`` ready,
+sends no restart, and uses a picture in which every CTU holds 16 CUs or
+more, such as 3840 x 2160, whose bottom-row CTUs hold 48. It then reads the
 register.
 
 ==============================  ==============================================
@@ -371,7 +377,10 @@ both resets                     0 until the next enable and its second
 
 An access in the first cycle after either reset ends completes normally: a
 read of 0x028 returns the value of the table above, which is 0 until the
-first snapshot arrives, and never ``pslverr``. ``CU_COUNT`` behaves the same
+first snapshot arrives, and never ``pslverr``. An access whose setup phase
+falls while ``presetn`` still holds the APB registers in reset waits with
+``pready`` at 0 and then completes with the value and the error that the
+register table gives for its address. ``CU_COUNT`` behaves the same
 way at each event, so the pair stays consistent across every row of the
 table.
 

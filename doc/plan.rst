@@ -1244,8 +1244,8 @@ sees it through two flops and loads ``captured`` in that cycle, then flips an
 acknowledge, and the ``pclk`` side loads its copy once the acknowledge has
 crossed back through two flops. The word is stable from its capture until the
 next request, which comes only after the copy is loaded, so the 16 new bits
-have the same settling time as the 32 old ones, more than three ``pclk``
-cycles, against the 1.1 ns maximum delay that bounds every crossing path.
+have the same settling time as the 32 old ones, at least one ``pclk`` cycle,
+against the 1.1 ns maximum delay that bounds every crossing path.
 Both halves are loaded by the same enable in the same cycle, so a copy never
 mixes two snapshots. The new flops of ``captured`` have no reset, as the old
 ones, and the copy's new flops are reset by either reset, so the reset
@@ -1264,20 +1264,29 @@ block's limits.
    patch from ``eco/`` to the copies, and synthesizes the patched RTL with
    the release's synthesis script and constraints.
 #. The logic step compares the two synthesized netlists register by
-   register. A register whose fan-in cone differs, or that is new, has its
+   register. Buffers and inverter pairs are left out of the comparison,
+   because the new loads on shared nets (the snapshot's load enable, the
+   transfer flag) are buffered differently by synthesis without a change of
+   function. A register whose fan-in cone differs, or that is new, has its
    cone copied from the new netlist into the routed database, with its
    leaves joined to the nets of the matching registers, ports and macro
-   pins. New registers become mux-scan flops as in the scan swap, each
-   stitched into the chain of a nearby flop of its own clock on an ungated
-   branch, right after that flop, and hung on that flop's clock-tree leaf and
-   ``scan_en`` net. Gates that drive nothing any more are swept. The chain
-   file is written again for the scan shift simulation.
+   pins. The step prints the registers that it copies, which the run record
+   compares with the 17 changed and 65 new ones above. New registers become
+   mux-scan flops as in the scan swap. Each hangs on the clock-tree leaf of
+   the old register next to which it works: the sequencer's on that of
+   ``cu_total``, the new bits of ``captured`` and ``destination_value`` on
+   those of their old bits. So the new paths copy old ones whose hold
+   already closes. Each is stitched into the chain right after a flop on
+   that same leaf, and joins that flop's ``scan_en`` net. Gates that drive
+   nothing any more are swept. The chain file is written again for the scan
+   shift simulation.
 #. The placement step removes the filler cells, puts each new cell next to
    the cells that it connects to and legalizes with every unchanged cell
    locked, so that only new cells move.
 #. The routing step runs an incremental global route over the new and
-   changed nets, repairs hold at the fast corner with buffers alone, puts
-   the fillers back, routes in detail, and checks antennas.
+   changed nets, repairs hold at the fast corner with buffers alone, in the
+   functional and the shift constraints, puts the fillers back, routes in
+   detail, and checks antennas.
 #. The final step writes the DEF, netlist, parasitics and GDS as the
    release does, and the equivalence checker proves the ECO netlist equal
    to the patched RTL.
@@ -1291,9 +1300,9 @@ Frozen items and own targets
 The sign-off configuration of the ECO compares the final layout with release
 1.2's routed DEF and keeps the ports, pin shapes, pin order, outline,
 placement, clock tree, and the M8 and M9 power grid. The exceptions are the
-swept gates, which the placement comparison counts as removed, and the new
-flops, which the clock-tree comparison counts as added sinks. No start cell
-may move.
+swept gates and the filler cells that give their sites to new cells, which
+the placement comparison counts as removed, and the new flops, which the
+clock-tree comparison counts as added sinks. No start cell may move.
 
 =================  =====  ================================================
 Figure             Bound  Reason
@@ -1308,7 +1317,9 @@ Figure             Bound  Reason
                           pin to a swept gate (about 300), and about 300 for
                           the neighbours that the detailed router repairs
 ``power_mw``       124    the block's power goal of release 1.2, on the
-                          same workload run
+                          same workload run; the run record also compares
+                          the figure with release 1.2's 117.3 mW, against
+                          the change's own share of about 0.1 mW
 =================  =====  ================================================
 
 Every other limit is that of the block. Mutants and coverage run on the
