@@ -1,4 +1,4 @@
-# Clock arrivals of clk at the SRAMs and their register banks, skew, insertion delay and hold buffers
+# Clock arrivals and edges of clk at the SRAMs and their register banks, skew, insertion delay and hold buffers
 
 set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "slow"}]
 set corners [list $corner]
@@ -51,6 +51,20 @@ proc arrival {pin} {
     set time [get_property $pin arrival_max_rise]
     if {![string is double -strict $time] || abs($time) > 1e6} {
         error "clock arrival: no arrival of clk at [get_full_name $pin]"
+    }
+    return $time
+}
+
+# The slower of the rising and falling edges, as the timer gives it from the
+# driving cell's library, which measures 10 to 90% where the SRAM views
+# measure 20 to 80%.
+proc edge {pin} {
+    if {!$::clock_tree} {
+        return 0.0
+    }
+    set time [get_property $pin slew_max]
+    if {![string is double -strict $time] || $time < 0 || $time > 1e6} {
+        error "clock arrival: no edge of clk at [get_full_name $pin]"
     }
     return $time
 }
@@ -108,6 +122,7 @@ set port_arrival [expr {$clock_tree ? [get_property [sta::get_port_pin [get_port
 # SRAMs
 set macros [concat [get_cells -filter "ref_name =~ fakeram*"] [get_cells -filter "ref_name =~ fakeregfile*"]]
 set rows {}
+set edges {}
 set figures [list macros [llength $macros]]
 set floorplan_order {Ly Lcb Lcr S0y S0cb S0cr S1y S1cb S1cr K0 K1 K2 K3 F0 F1}
 set ordered {}
@@ -145,6 +160,9 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $ordered]] {
         }
         set sram [arrival $clock_pin]
         dict set sinks [get_full_name $clock_pin] $sram
+        set pin_edge [edge $clock_pin]
+        lappend edges [list $label [get_property $macro ref_name] [get_property $clock_pin lib_pin_name] \
+            $pin_edge [get_full_name $clock_pin]]
         set pin_inputs [lmap pin $inputs {
             if {![llength [get_timing_edges -from $clock_pin -to $pin]]} continue
             set pin
@@ -190,7 +208,8 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $ordered]] {
         lappend rows [list $label [get_full_name $clock_pin] [get_property $macro ref_name] $sram \
             $launch_count $launch_min $launch_mean $launch_max $capture_count $capture_min $capture_mean $capture_max \
             $foreign [banks $launch_names] [banks [dict keys $capture_names]]]
-        lappend figures $corner.$label.sram_ps [format %.1f $sram] $corner.$label.launch_count $launch_count
+        lappend figures $corner.$label.sram_ps [format %.1f $sram] $corner.$label.sram_edge_ps [format %.1f $pin_edge] \
+            $corner.$label.launch_count $launch_count
         if {$launch_count} {
             lappend figures $corner.$label.launch_min_ps [format %.1f $launch_min] \
                 $corner.$label.launch_mean_ps [format %.1f $launch_mean] \
@@ -205,6 +224,12 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $ordered]] {
                 $corner.$label.sram_minus_capture_ps [format %.1f [expr {$sram - $capture_mean}]]
         }
     }
+}
+
+# SRAM clock edges
+set slowest [lindex [lsort -real -decreasing -index 3 $edges] 0]
+if {[llength $edges]} {
+    lappend figures $corner.sram_edge_max_ps [format %.1f [lindex $slowest 3]]
 }
 
 # clk domain
@@ -307,6 +332,22 @@ foreach row $rows {
         puts $channel [format "    %-8s %6d  registers of other clocks, left out" launch $foreign]
     }
 }
+puts $channel ""
+puts $channel "SRAM clock edges (ps)"
+puts $channel ""
+set format "%-9s %-19s %-5s %6s  %s"
+puts $channel [format $format label master pin edge "clock pin"]
+foreach entry $edges {
+    lassign $entry label master pin pin_edge name
+    puts $channel [format $format $label $master $pin [format %.1f $pin_edge] $name]
+}
+if {[llength $edges]} {
+    puts $channel ""
+    puts $channel [format "slowest        %.1f ps at %s (%s)" [lindex $slowest 3] [lindex $slowest 0] [lindex $slowest 4]]
+}
+puts $channel ""
+puts $channel "edge is the slower transition at the pin, rising or falling, measured 10 to 90%"
+puts $channel "as in the kit's cell libraries."
 puts $channel ""
 puts $channel "clk domain"
 puts $channel ""
