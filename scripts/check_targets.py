@@ -11,6 +11,11 @@ from pathlib import Path
 SKEW_MAX_PS = 80.0
 INSERTION_MAX_PS = 350.0
 SRAM_LEAD_WINDOW_PS = (-40.0, -30.0)
+# Sign-off holds the registers' clock pins to 60 ps at the typical corner in
+# ASAP7 and leaves macro pins out. The SRAM clock pins are held to the same
+# 60 ps at every corner reported, the slow one included, where edges are
+# slowest. The SRAM views' clock tables span 9 to 227 ps.
+SRAM_EDGE_MAX_PS = 60.0
 HOLD_BUFFER_PCT_BELOW = 10.0
 SLVT_PCT_MAX = 25.0
 MACRO_COUNT = 15
@@ -245,6 +250,26 @@ def check_clocks(figures, layout, report):
                 continue
             value, problem = number(figures, "%s.%s.sram_minus_launch_ps" % (corner, label))
             report.info("sram/%s/%s" % (label, corner), problem or "%.1f ps, not judged at this corner" % value)
+
+    for corner in corners:
+        name = "sram_edge/%s" % corner
+        slowest, problem = number(figures, "%s.sram_edge_max_ps" % corner)
+        edges = {}
+        for label in labels:
+            edges[label], missing = number(figures, "%s.%s.sram_edge_ps" % (corner, label))
+            problem = problem or missing
+        if problem:
+            report.item(name, False, problem)
+        elif not built:
+            report.item(name, False, "%.1f ps on ideal clocks is no measurement" % slowest)
+        else:
+            worst = max(edges, key=edges.get) if edges else "?"
+            if edges and edges[worst] >= slowest:
+                slowest = edges[worst]
+            else:
+                worst = "?"
+            report.item(name, slowest <= SRAM_EDGE_MAX_PS, "slowest edge %.1f ps (%s) over %d SRAM clock pins, at most %.0f ps"
+                        % (slowest, worst, len(edges), SRAM_EDGE_MAX_PS))
 
 
 def check_hold(figures, report):
