@@ -1090,6 +1090,15 @@ typical. The sign-off clock check holds clock pins to 60 ps at typical but
 leaves macro pins out, and the SRAM views give the same clock-to-output at
 any edge rate, so nothing else would catch a slow edge there.
 
+The project's clock-arrival report therefore gives the edge at each of the
+17 SRAM clock pins, and the targets check holds it to 60 ps at the slow and
+the fast corner. That is the bar that sign-off puts on the registers' clock
+pins at typical. We apply it at the slow corner too, where edges are
+slowest, so a pin that meets it there meets it at typical as well. The SRAM
+views set no limit on the clock pin, and their tables take clock edges from
+9 to 227 ps, so 60 ps is the tighter bound. Run 21's database has 31.5 ps at
+the slow corner and 16.6 ps at the fast one, both at K0.
+
 The enable is now also timed to the gate's clock pin, which the clock
 reaches one gate delay before the macro pin. It pays the gate's delay and
 setup in place of the macro's own 50 ps setup, about 40 ps at the slow
@@ -1122,6 +1131,7 @@ SRAM clock pins                        30 to 40 ps before their
 base flavour                           LVT
 SLVT                                   at most 25% of cells
 hold buffers                           under 10% of cell area
+SRAM clock edge                        at most 60 ps
 =====================================  ==============================
 
 The project's clock-arrival report measures these targets for each macro and
