@@ -28,7 +28,7 @@ place: $(FLOW)/detail.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
-final: $(FINAL)/lira.odb
+final: $(FLOW)/final/lira.odb
 
 # Content sums
 # A stage runs again only when the content of its inputs changes. Its sum
@@ -66,15 +66,17 @@ $(SUMS)/final.sum: $(SUMS)/eco.sum flow/final.tcl flow/report.tcl scripts/def_to
 
 # Stages
 # Each writes its database, a log and a line of run time, and shows the end
-# of its log when it fails.
+# of its log when it fails. The logs go beside the release's stages unless a
+# check on another level's database names its own folder.
+STAGE_LOGS ?= $(FLOW)
 define run_stage
-	@mkdir -p $(FLOW)
+	@mkdir -p $(STAGE_LOGS)
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	if $(2) > $(FLOW)/$(1).log 2>&1; then \
-		echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW)/$(1).time; cat $(FLOW)/$(1).time; \
+	if $(2) > $(STAGE_LOGS)/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" > $(STAGE_LOGS)/$(1).time; cat $(STAGE_LOGS)/$(1).time; \
 	else \
-		tail -30 $(FLOW)/$(1).log; echo "$(1) failed, see $(FLOW)/$(1).log"; exit 1; \
+		tail -30 $(STAGE_LOGS)/$(1).log; echo "$(1) failed, see $(STAGE_LOGS)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -119,7 +121,9 @@ $(FLOW)/eco.odb: $(SUMS)/eco.sum | $(FLOW)/route.odb
 	@grep -h "^eco\|^worst" $(FLOW)/eco.log
 
 # final views and the GDS, merged from the DEF and the kit's cell layouts
-$(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
+# The rule names the release's own folder, so that a check run on another
+# level's database (FINAL=...) never rebuilds that database from this one.
+$(FLOW)/final/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 	@mkdir -p $(FINAL)
 	$(call run_stage,final,FLOW_IN=$(FLOW)/eco.odb FLOW_OUT=$@ $(ROUTER) flow/final.tcl)
 	@grep -h "^figure\|corner\|^worst" $(FLOW)/final.log
@@ -139,8 +143,8 @@ SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIE
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(corner).lib) $(SDC_VIEWS) $(VIEWS)/lira.v clock-arrival
 	cp $(FINAL)/lira.gds $(FINAL)/lira.def $(FINAL)/lira.spef $(VIEWS)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_arrival.$(corner).rpt) $(VIEWS)/
-	@grep -h "^views:" $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views_$(corner).log)
-	@grep -h "^sdc view: .* mean" $(foreach view,$(SDC_VIEWS),$(FLOW)/sdc_$(patsubst lira_%.sdc,%,$(notdir $(view))).log)
+	@grep -h "^views:" $(foreach corner,$(VIEW_CORNERS),$(STAGE_LOGS)/views_$(corner).log)
+	@grep -h "^sdc view: .* mean" $(foreach view,$(SDC_VIEWS),$(STAGE_LOGS)/sdc_$(patsubst lira_%.sdc,%,$(notdir $(view))).log)
 	@ls -l $(VIEWS)
 
 $(VIEWS)/lira_%.lib: $(FINAL)/lira.odb flow/views.tcl $(SETUP) $(TIMED)
@@ -170,7 +174,8 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 early: $(FLOW)/detail.odb
 	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --early $(FLOW)/detail.def --out $(BUILD)/signoff/early
 
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(FLOW)/detail.def \
+FLOORPLAN_DEF ?= $(FLOW)/detail.def
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) \
 	--floorplan-def $(FLOW)/floorplan.def --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
 check-floorplan: $(FLOW)/detail.odb floorplan-bad
@@ -256,7 +261,8 @@ ir-picture:
 SIM_NETLIST ?= $(FLOW)/detail.v
 SIM_BUILD := $(BUILD)/sim
 
-SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(FLOW)/scan_stitch.chains.txt \
+SCAN_CHAINS ?= $(FLOW)/scan_stitch.chains.txt
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) \
 	--platform $(PLATFORM_DIR) --simulator "$(SIMULATION)"
 
 scan-shift: $(FLOW)/detail.odb
@@ -275,7 +281,8 @@ scan-shift: $(FLOW)/detail.odb
 		fi; \
 	done
 
-RESET_X = python3 scripts/reset_x.py --platform $(PLATFORM_DIR) --simulator "$(SIMULATION)"
+RESET_X_DESIGN ?= design.json
+RESET_X = python3 scripts/reset_x.py --design $(RESET_X_DESIGN) --platform $(PLATFORM_DIR) --simulator "$(SIMULATION)"
 
 reset-x-rtl:
 	$(RESET_X) --work $(SIM_BUILD)/reset_x_rtl
@@ -302,7 +309,7 @@ reset-x: reset-x-rtl $(FLOW)/detail.odb
 # the DEF and, where there is one, the SPEF beside it. Each corner is one run.
 
 TARGETS_DB ?= $(FINAL)/lira.odb
-REPORTS := $(BUILD)/reports/$(notdir $(basename $(TARGETS_DB)))
+REPORTS ?= $(BUILD)/reports/$(notdir $(basename $(TARGETS_DB)))
 TARGETS_DEF = $(basename $(TARGETS_DB)).def
 
 $(REPORTS)/clock_arrival.%.figures.txt: $(TARGETS_DB) scripts/clock_arrival.tcl $(SETUP) $(TIMED)
