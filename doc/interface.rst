@@ -340,7 +340,11 @@ mean that the interval belongs to that count. The second rule covers an APB
 reset between the reads, which clears the ``pclk`` copy until the next
 snapshot returns the same count. The rule assumes that neither ENABLE rises
 nor ``rst_n`` acts between the first and the third read, since the count
-could then climb back to its old value.
+could then climb back to its old value. In traffic the count can move between
+any two reads, because flat CUs are decided about every 45 ``clk`` cycles
+and three reads take about 53, so software that reads during traffic bounds
+its retries and reads again later. Once decisions stop, the first three
+reads after the lag give a consistent pair.
 
 Every interval counts, including the two that the CU interval limits leave
 out: the one that ends at the first CU of a CTU with a reload, and the one
@@ -359,7 +363,9 @@ ENABLE rises                    0, and the next decision starts the first
 ``dec_`` transfer               the interval that it ends is taken into the
                                 maximum, saturating at 0xFFFF
 ENABLE falls, also mid-CU       keeps its value until ENABLE rises again; the
-                                dropped CU ends no interval
+                                dropped CU ends no interval, but transfers
+                                that complete before the core sees the fall
+                                still count
 restart (command 3)             no special case: the interval that ends at the
                                 reloaded CTU's first CU counts, with the drain
                                 and the reload in it
@@ -377,7 +383,12 @@ both resets                     0 until the next enable and its second
 
 An access in the first cycle after either reset ends completes normally: a
 read of 0x028 returns the value of the table above, which is 0 until the
-first snapshot arrives, and never ``pslverr``. An access whose setup phase
+first snapshot arrives, and never ``pslverr``. That snapshot lands no
+earlier than 3 ``pclk`` cycles after the APB side leaves reset, since the
+request must cross to ``clk`` and its acknowledge back through two ``pclk``
+flops, so a read in the first cycle after the reset reads 0. An ``rst_n``
+reaches the ``pclk`` side through a two-stage synchronizer, so the register
+reads 0 from the third ``pclk`` edge after ``rst_n`` falls. An access whose setup phase
 falls while ``presetn`` still holds the APB registers in reset waits with
 ``pready`` at 0 and then completes with the value and the error that the
 register table gives for its address. ``CU_COUNT`` behaves the same
