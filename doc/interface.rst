@@ -387,8 +387,9 @@ first snapshot arrives, and never ``pslverr``. That snapshot lands no
 earlier than 3 ``pclk`` cycles after the APB side leaves reset, since the
 request must cross to ``clk`` and its acknowledge back through two ``pclk``
 flops, so a read in the first cycle after the reset reads 0. An ``rst_n``
-reaches the ``pclk`` side through a two-stage synchronizer, so the register
-reads 0 from the third ``pclk`` edge after ``rst_n`` falls. An access whose setup phase
+reaches the ``pclk`` side through the core's reset synchronizer and a
+two-stage synchronizer into ``pclk``, so a read that starts 4 ``pclk``
+cycles or more after ``rst_n`` falls returns 0. An access whose setup phase
 falls while ``presetn`` still holds the APB registers in reset waits with
 ``pready`` at 0 and then completes with the value and the error that the
 register table gives for its address. ``CU_COUNT`` behaves the same
