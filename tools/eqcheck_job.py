@@ -46,6 +46,9 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--netlist", help="netlist to prove, by default STAGE.v in the build folder")
+    parser.add_argument("--hints", action="append",
+                        help="stage folders of the synthesis runs behind the netlist, by default synth/stages")
     args = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs in its own folder
@@ -60,8 +63,12 @@ def main():
     reference = shlex.split(args.reference) + sum((["--lib", lib] for lib in libs), []) + \
         ["--remove-port", "scan_out", "--findings", str(inputs / "ref.findings"), "-o", str(inputs / "ref.v")] + rtl
     subprocess.run(reference, check=True)
-    without_scan_outputs(build / (args.stage + ".v"), inputs / "net.v")
-    shutil.copytree(build / "synth" / "stages", inputs / "stages")
+    without_scan_outputs(args.netlist or build / (args.stage + ".v"), inputs / "net.v")
+    hints = []
+    for index, folder in enumerate(args.hints or [build / "synth" / "stages"]):
+        name = "stages" if index == 0 else "stages_%d" % index
+        shutil.copytree(folder, inputs / name)
+        hints.append("'in/%s'" % name)
 
     findings = (inputs / "ref.findings").read_text()
     golden_x = "dont_care" if re.search(r"^(x|undriven|full_case|parallel_case)\b", findings, re.M) else "free"
@@ -79,7 +86,7 @@ def main():
         "control_rule: off",
         "constants: {scan_en: 0, test_mode: 0}",
         "ignored_cells: ['TAPCELL_ASAP7_75t_L']",
-        "hints: ['in/stages']",
+        "hints: [%s]" % ", ".join(hints),
         "threads: %s" % args.threads,
         "budget_wall_s: 3600",
         "report_json: 'report.json'",
