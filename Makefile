@@ -16,7 +16,7 @@ SETUP := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 TIMED := flow/timing.tcl constraints/func.sdc
 NETLIST := $(FLOW)/synth/lira.synth.v
 
-.PHONY: all synth floorplan global place cts route eco final views signoff clock-arrival check-targets check-views scan-shift reset-x-rtl reset-x early check-floorplan floorplan-bad equivalence clean FORCE ci ci-function ci-flow model-check picture unit-picture pictures worst-paths congestion-map ir-picture
+.PHONY: all synth floorplan global place cts route clock-eco final views signoff clock-arrival check-targets check-views scan-shift reset-x-rtl reset-x early check-floorplan floorplan-bad equivalence clean FORCE ci ci-function ci-flow model-check picture unit-picture pictures worst-paths congestion-map ir-picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -27,7 +27,7 @@ global: $(FLOW)/global.odb
 place: $(FLOW)/detail.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
-eco: $(FLOW)/eco.odb
+clock-eco: $(FLOW)/eco.odb
 final: $(FINAL)/lira.odb
 
 # Content sums
@@ -36,7 +36,7 @@ final: $(FINAL)/lira.odb
 # file's date, so a file that is touched but not changed starts nothing.
 # Each sum takes in the one before it.
 define content_sum
-	@mkdir -p $(SUMS)
+	@mkdir -p $(dir $@)
 	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -66,15 +66,16 @@ $(SUMS)/final.sum: $(SUMS)/eco.sum flow/final.tcl flow/report.tcl scripts/def_to
 
 # Stages
 # Each writes its database, a log and a line of run time, and shows the end
-# of its log when it fails.
+# of its log when it fails. The log goes to the third argument's folder,
+# the flow's by default.
 define run_stage
-	@mkdir -p $(FLOW)
+	@mkdir -p $(or $(3),$(FLOW))
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	if $(2) > $(FLOW)/$(1).log 2>&1; then \
-		echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW)/$(1).time; cat $(FLOW)/$(1).time; \
+	if $(2) > $(or $(3),$(FLOW))/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" > $(or $(3),$(FLOW))/$(1).time; cat $(or $(3),$(FLOW))/$(1).time; \
 	else \
-		tail -30 $(FLOW)/$(1).log; echo "$(1) failed, see $(FLOW)/$(1).log"; exit 1; \
+		tail -30 $(or $(3),$(FLOW))/$(1).log; echo "$(1) failed, see $(or $(3),$(FLOW))/$(1).log"; exit 1; \
 	fi
 endef
 
