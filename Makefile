@@ -128,6 +128,55 @@ $(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 		$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
 		--out $(FINAL)/lira.gds)
 
+# Functional ECO
+# The patches change copies of rtl/ and tb/ in ECO. The copy is synthesized
+# like the release.
+# ECO_CASES names the case folders that the bench patch adds under
+# tests/cases, for the copy's design.json.
+ECO := $(BUILD)/eco1
+ECO_SUMS := $(ECO)/sums
+ECO_FINAL := $(ECO)/final
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+ECO_CASES ?=
+ECO_PREFIX := eco1_
+ECO_NETLIST := $(ECO)/synth/lira.synth.v
+ECO_RTL = $(ECO)/rtl/lira_pkg.sv $(filter-out $(ECO)/rtl/lira_pkg.sv,$(sort $(wildcard $(ECO)/rtl/*.sv)))
+ECO_LEFS := $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO)/design.json
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_RTL_PATCH) $(ECO_TB_PATCH):
+	@echo "eco: $@ is missing"; exit 1
+
+$(ECO_SUMS)/sources.sum: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL) $(wildcard tb/*) design.json scripts/eco_design.py FORCE
+	@mkdir -p $(dir $@)
+	@{ cat $(filter-out FORCE,$^); echo "$(ECO_CASES)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The RTL patch may touch rtl/ alone, the bench patch tb/ and tests/cases/,
+# and either must apply without fuzz.
+$(ECO)/design.json: $(ECO_SUMS)/sources.sum
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests
+	mkdir -p $(ECO)
+	cp -r rtl tb $(ECO)/
+	@if grep -h "^+++ " $(ECO_RTL_PATCH) | grep -v "^+++ b/rtl/"; then echo "eco: $(ECO_RTL_PATCH) reaches outside rtl/"; exit 1; fi
+	@if grep -h "^+++ " $(ECO_TB_PATCH) | grep -v "^+++ b/tb/\|^+++ b/tests/cases/"; then echo "eco: $(ECO_TB_PATCH) reaches outside tb/ and tests/cases/"; exit 1; fi
+	patch -d $(ECO) -p1 --batch --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_RTL_PATCH)
+	patch -d $(ECO) -p1 --batch --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_TB_PATCH)
+	$(PYTHON) scripts/eco_design.py --design design.json --copy $(ECO) --cases "$(ECO_CASES)" --out $@
+
+$(ECO_SUMS)/synth.sum: $(ECO_SUMS)/sources.sum tools/synth.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(content_sum)
+
+$(ECO_NETLIST): $(ECO_SUMS)/synth.sum | $(ECO)/design.json
+	@mkdir -p $(ECO)/synth
+	$(call run_stage,synth,SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(ECO)/synth THREADS=$(THREADS) $(SYNTHESIS),$(ECO))
+
 # Hand-off views
 # The timing models come from a copy of the constraints without the driving
 # cell, which would otherwise be counted into every arc of the model. The

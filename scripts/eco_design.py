@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""design.json of a patched copy: RTL and bench from the copy, new case folders added to the bench data."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/ and tb/")
+    parser.add_argument("--cases", default="", help="case folders under tests/cases that the bench patch adds")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    design = json.loads(Path(args.design).read_text())
+    copy = Path(args.copy)
+
+    # RTL: the listed files from the copy, then any file that the patch adds
+    files = []
+    for name in design["files"]:
+        if (copy / name).exists():
+            files.append(str(copy / name))
+    for path in sorted((copy / "rtl").glob("*.sv")):
+        if str(path) not in files:
+            files.append(str(path))
+    design["files"] = files
+
+    bench = design["bench"]
+    bench["files"] = [str(copy / name) for name in bench["files"]]
+    for name in args.cases.split():
+        folder = copy / "tests" / "cases" / name
+        if not folder.is_dir():
+            raise SystemExit("eco design: the bench patch adds no folder %s" % folder)
+        bench["data"].append(str(folder))
+
+    Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
