@@ -130,7 +130,8 @@ $(FINAL)/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 
 # Functional ECO
 # The patches change copies of rtl/ and tb/ in ECO. The copy is synthesized
-# like the release.
+# like the release, the cones that changed are copied into the release's
+# routed database, and the stages below place and route only what changed.
 # ECO_CASES names the case folders that the bench patch adds under
 # tests/cases, for the copy's design.json.
 ECO := $(BUILD)/eco1
@@ -145,7 +146,11 @@ ECO_RTL = $(ECO)/rtl/lira_pkg.sv $(filter-out $(ECO)/rtl/lira_pkg.sv,$(sort $(wi
 ECO_LEFS := $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco eco-sources eco-synth eco-equivalence eco-scan-shift
+
+eco: eco-sources $(ECO_FINAL)/lira.gds eco-equivalence eco-scan-shift
+	@cat $(ECO)/figures.txt
+	@cat $(ECO)/*.time
 
 eco-sources: $(ECO)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -176,6 +181,73 @@ $(ECO_SUMS)/synth.sum: $(ECO_SUMS)/sources.sum tools/synth.tcl constraints/func.
 $(ECO_NETLIST): $(ECO_SUMS)/synth.sum | $(ECO)/design.json
 	@mkdir -p $(ECO)/synth
 	$(call run_stage,synth,SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(ECO)/synth THREADS=$(THREADS) $(SYNTHESIS),$(ECO))
+
+# cones of the registers that the patch changes or adds
+$(ECO_SUMS)/cones.sum: $(ECO_SUMS)/synth.sum $(SUMS)/synth.sum scripts/eco_cones.py FORCE
+	$(content_sum)
+
+$(ECO)/cones.txt: $(ECO_SUMS)/cones.sum | $(ECO_NETLIST) $(NETLIST)
+	$(call run_stage,cones,$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --platform $(PLATFORM_DIR) \
+		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --work $(ECO)/miter --out $@,$(ECO))
+	@grep -h "^eco cones" $(ECO)/cones.log
+
+# router stages on the release's routed database
+$(ECO_SUMS)/logic.sum: $(ECO_SUMS)/cones.sum $(SUMS)/final.sum flow/eco1_logic.tcl $(SETUP) FORCE
+	$(content_sum)
+$(ECO_SUMS)/place.sum: $(ECO_SUMS)/logic.sum flow/eco1_place.tcl $(SETUP) FORCE
+	$(content_sum)
+$(ECO_SUMS)/scan.sum: $(ECO_SUMS)/place.sum flow/eco1_scan.tcl $(SETUP) FORCE
+	$(content_sum)
+$(ECO_SUMS)/route.sum: $(ECO_SUMS)/scan.sum flow/eco1_route.tcl $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+$(ECO_SUMS)/final.sum: $(ECO_SUMS)/route.sum flow/final.tcl flow/report.tcl scripts/def_to_gds.py $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+
+$(ECO)/logic.odb: $(ECO_SUMS)/logic.sum | $(ECO)/cones.txt $(FINAL)/lira.odb
+	$(call run_stage,logic,FLOW_IN=$(FINAL)/lira.odb FLOW_OUT=$@ ECO_CONES=$(ECO)/cones.txt ECO_PREFIX=$(ECO_PREFIX) \
+		$(ROUTER) flow/eco1_logic.tcl,$(ECO))
+	@grep -h "^eco" $(ECO)/logic.log
+
+$(ECO)/place.odb: $(ECO_SUMS)/place.sum | $(ECO)/logic.odb
+	$(call run_stage,place,FLOW_IN=$(ECO)/logic.odb FLOW_OUT=$@ ECO_ADDED=$(ECO)/logic.added.txt $(ROUTER) flow/eco1_place.tcl,$(ECO))
+	@grep -h "^eco" $(ECO)/place.log
+
+$(ECO)/scan.odb: $(ECO_SUMS)/scan.sum | $(ECO)/place.odb
+	$(call run_stage,scan,FLOW_IN=$(ECO)/place.odb FLOW_OUT=$@ ECO_CONES=$(ECO)/cones.txt \
+		CHAINS_IN=$(FLOW)/scan_stitch.chains.txt $(ROUTER) flow/eco1_scan.tcl,$(ECO))
+	@grep -h "^eco" $(ECO)/scan.log
+
+$(ECO)/route.odb: $(ECO_SUMS)/route.sum | $(ECO)/scan.odb
+	$(call run_stage,route,FLOW_IN=$(ECO)/scan.odb FLOW_OUT=$@ RELEASE_SPEF=$(FINAL)/lira.spef \
+		ECO_NETS="$(ECO)/logic.nets.txt $(ECO)/scan.nets.txt" $(ROUTER) flow/eco1_route.tcl,$(ECO))
+	@grep -h "^eco\|^worst" $(ECO)/route.log
+
+# final views and the GDS, as for the release
+$(ECO_FINAL)/lira.odb: $(ECO_SUMS)/final.sum | $(ECO)/route.odb
+	@mkdir -p $(ECO_FINAL)
+	$(call run_stage,final,FLOW_IN=$(ECO)/route.odb FLOW_OUT=$@ $(ROUTER) flow/final.tcl,$(ECO))
+	@grep -h "^figure\|corner\|^worst" $(ECO)/final.log
+
+$(ECO_FINAL)/lira.gds: $(ECO_FINAL)/lira.odb
+	$(call run_stage,gds,$(PYTHON) scripts/def_to_gds.py --def $(ECO_FINAL)/lira.def --platform $(PLATFORM_DIR) \
+		$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
+		--out $@,$(ECO))
+	@{ echo "eco figure cells_added $$(( $$(wc -l < $(ECO)/logic.added.txt) + $$(grep -c . $(ECO)/route.hold.txt) ))"; \
+		echo "eco figure cells_removed $$(grep -c . $(ECO)/logic.swept.txt)"; \
+		grep -h "^eco: .* cells of the release moved" $(ECO)/place.log | awk '{print "eco figure cells_moved", $$2}'; \
+		grep -h "^eco: .* nets rerouted" $(ECO)/route.log | awk '{print "eco figure nets_rerouted", $$2}'; \
+		grep -h "^worst final" $(ECO)/final.log | awk '{print "eco figure", $$4 "_" $$3 "_ps", $$5}'; \
+		grep -h "Number of violations" $(ECO)/route.log | tail -1 | awk '{print "eco figure drc_violations", $$NF + 0}'; } > $(ECO)/figures.txt
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco-equivalence: $(ECO_FINAL)/lira.odb
+	$(EQUIVALENCE_JOB) --stage eco1 --build $(ECO) --netlist $(ECO_FINAL)/lira.v --hints $(ECO)/synth/stages --hints $(FLOW)/synth/stages \
+		--platform $(PLATFORM_DIR) --threads $(THREADS) --reference "$(REFERENCE)" --rtl "$(ECO_RTL)" --run "$(EQUIVALENCE)"
+
+# scan shift through every chain of the ECO's routed netlist
+eco-scan-shift: $(ECO_FINAL)/lira.odb
+	python3 scripts/scan_shift.py --netlist $(ECO_FINAL)/lira.v --chains $(ECO)/scan.chains.txt \
+		--platform $(PLATFORM_DIR) --simulator "$(SIMULATION)" --work $(ECO)/sim/scan_shift
 
 # Hand-off views
 # The timing models come from a copy of the constraints without the driving
