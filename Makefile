@@ -16,7 +16,7 @@ SETUP := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 TIMED := flow/timing.tcl constraints/func.sdc
 NETLIST := $(FLOW)/synth/lira.synth.v
 
-.PHONY: all synth floorplan global place cts route eco final views signoff clock-arrival check-targets check-views scan-shift reset-x-rtl reset-x early check-floorplan floorplan-bad equivalence clean FORCE ci ci-function ci-flow model-check picture unit-picture pictures worst-paths congestion-map ir-picture
+.PHONY: all synth floorplan global place cts route clock-eco final views signoff clock-arrival check-targets check-views scan-shift reset-x-rtl reset-x early check-floorplan floorplan-bad equivalence clean FORCE ci ci-function ci-flow model-check picture unit-picture pictures worst-paths congestion-map ir-picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -27,7 +27,7 @@ global: $(FLOW)/global.odb
 place: $(FLOW)/detail.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
-eco: $(FLOW)/eco.odb
+clock-eco: $(FLOW)/eco.odb
 final: $(FLOW)/final/lira.odb
 
 # Content sums
@@ -36,7 +36,7 @@ final: $(FLOW)/final/lira.odb
 # file's date, so a file that is touched but not changed starts nothing.
 # Each sum takes in the one before it.
 define content_sum
-	@mkdir -p $(SUMS)
+	@mkdir -p $(dir $@)
 	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -66,17 +66,18 @@ $(SUMS)/final.sum: $(SUMS)/eco.sum flow/final.tcl flow/report.tcl scripts/def_to
 
 # Stages
 # Each writes its database, a log and a line of run time, and shows the end
-# of its log when it fails. The logs go beside the release's stages unless a
-# check on another level's database names its own folder.
+# of its log when it fails. The log goes to the third argument's folder, or
+# else beside the release's stages unless a check on another level's
+# database names its own folder.
 STAGE_LOGS ?= $(FLOW)
 define run_stage
-	@mkdir -p $(STAGE_LOGS)
+	@mkdir -p $(or $(3),$(STAGE_LOGS))
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	if $(2) > $(STAGE_LOGS)/$(1).log 2>&1; then \
-		echo "$(1) $$(( $$(date +%s) - start )) s" > $(STAGE_LOGS)/$(1).time; cat $(STAGE_LOGS)/$(1).time; \
+	if $(2) > $(or $(3),$(STAGE_LOGS))/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" > $(or $(3),$(STAGE_LOGS))/$(1).time; cat $(or $(3),$(STAGE_LOGS))/$(1).time; \
 	else \
-		tail -30 $(STAGE_LOGS)/$(1).log; echo "$(1) failed, see $(STAGE_LOGS)/$(1).log"; exit 1; \
+		tail -30 $(or $(3),$(STAGE_LOGS))/$(1).log; echo "$(1) failed, see $(or $(3),$(STAGE_LOGS))/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -130,6 +131,127 @@ $(FLOW)/final/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 	$(call run_stage,gds,$(PYTHON) scripts/def_to_gds.py --def $(FINAL)/lira.def --platform $(PLATFORM_DIR) \
 		$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
 		--out $(FINAL)/lira.gds)
+
+# Functional ECO
+# The patches change copies of rtl/ and tb/ in ECO. The copy is synthesized
+# like the release, the cones that changed are copied into the release's
+# routed database, and the stages below place and route only what changed.
+# ECO_CASES names the case folders that the bench patch adds under
+# tests/cases, for the copy's design.json.
+ECO := $(BUILD)/eco1
+ECO_SUMS := $(ECO)/sums
+ECO_FINAL := $(ECO)/final
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+ECO_CASES ?=
+ECO_PREFIX := eco1_
+ECO_NETLIST := $(ECO)/synth/lira.synth.v
+ECO_RTL = $(ECO)/rtl/lira_pkg.sv $(filter-out $(ECO)/rtl/lira_pkg.sv,$(sort $(wildcard $(ECO)/rtl/*.sv)))
+ECO_LEFS := $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+
+.PHONY: eco eco-sources eco-synth eco-equivalence eco-scan-shift
+
+eco: eco-sources $(ECO_FINAL)/lira.gds eco-equivalence eco-scan-shift
+	@cat $(ECO)/figures.txt
+	@cat $(ECO)/*.time
+
+eco-sources: $(ECO)/design.json
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_RTL_PATCH) $(ECO_TB_PATCH):
+	@echo "eco: $@ is missing"; exit 1
+
+$(ECO_SUMS)/sources.sum: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL) $(wildcard tb/*) design.json scripts/eco_design.py FORCE
+	@mkdir -p $(dir $@)
+	@{ cat $(filter-out FORCE,$^); echo "$(ECO_CASES)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The RTL patch may touch rtl/ alone, the bench patch tb/ and tests/cases/,
+# and either must apply without fuzz.
+$(ECO)/design.json: $(ECO_SUMS)/sources.sum
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests
+	mkdir -p $(ECO)
+	cp -r rtl tb $(ECO)/
+	@if grep -h "^+++ " $(ECO_RTL_PATCH) | grep -v "^+++ b/rtl/"; then echo "eco: $(ECO_RTL_PATCH) reaches outside rtl/"; exit 1; fi
+	@if grep -h "^+++ " $(ECO_TB_PATCH) | grep -v "^+++ b/tb/\|^+++ b/tests/cases/"; then echo "eco: $(ECO_TB_PATCH) reaches outside tb/ and tests/cases/"; exit 1; fi
+	patch -d $(ECO) -p1 --batch --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_RTL_PATCH)
+	patch -d $(ECO) -p1 --batch --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_TB_PATCH)
+	$(PYTHON) scripts/eco_design.py --design design.json --copy $(ECO) --cases "$(ECO_CASES)" --out $@
+
+$(ECO_SUMS)/synth.sum: $(ECO_SUMS)/sources.sum tools/synth.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(content_sum)
+
+$(ECO_NETLIST): $(ECO_SUMS)/synth.sum | $(ECO)/design.json
+	@mkdir -p $(ECO)/synth
+	$(call run_stage,synth,SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(ECO)/synth THREADS=$(THREADS) $(SYNTHESIS),$(ECO))
+
+# cones of the registers that the patch changes or adds
+$(ECO_SUMS)/cones.sum: $(ECO_SUMS)/synth.sum $(SUMS)/synth.sum scripts/eco_cones.py FORCE
+	$(content_sum)
+
+$(ECO)/cones.txt: $(ECO_SUMS)/cones.sum | $(ECO_NETLIST) $(NETLIST)
+	$(call run_stage,cones,$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --platform $(PLATFORM_DIR) \
+		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --work $(ECO)/miter --out $@,$(ECO))
+	@grep -h "^eco cones" $(ECO)/cones.log
+
+# router stages on the release's routed database
+$(ECO_SUMS)/logic.sum: $(ECO_SUMS)/cones.sum $(SUMS)/final.sum flow/eco1_logic.tcl $(SETUP) FORCE
+	$(content_sum)
+$(ECO_SUMS)/place.sum: $(ECO_SUMS)/logic.sum flow/eco1_place.tcl $(SETUP) FORCE
+	$(content_sum)
+$(ECO_SUMS)/scan.sum: $(ECO_SUMS)/place.sum flow/eco1_scan.tcl $(SETUP) FORCE
+	$(content_sum)
+$(ECO_SUMS)/route.sum: $(ECO_SUMS)/scan.sum flow/eco1_route.tcl $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+$(ECO_SUMS)/final.sum: $(ECO_SUMS)/route.sum flow/final.tcl flow/report.tcl scripts/def_to_gds.py $(SETUP) $(TIMED) FORCE
+	$(content_sum)
+
+$(ECO)/logic.odb: $(ECO_SUMS)/logic.sum | $(ECO)/cones.txt $(FLOW)/final/lira.odb
+	$(call run_stage,logic,FLOW_IN=$(FLOW)/final/lira.odb FLOW_OUT=$@ ECO_CONES=$(ECO)/cones.txt ECO_PREFIX=$(ECO_PREFIX) \
+		$(ROUTER) flow/eco1_logic.tcl,$(ECO))
+	@grep -h "^eco" $(ECO)/logic.log
+
+$(ECO)/place.odb: $(ECO_SUMS)/place.sum | $(ECO)/logic.odb
+	$(call run_stage,place,FLOW_IN=$(ECO)/logic.odb FLOW_OUT=$@ ECO_ADDED=$(ECO)/logic.added.txt $(ROUTER) flow/eco1_place.tcl,$(ECO))
+	@grep -h "^eco" $(ECO)/place.log
+
+$(ECO)/scan.odb: $(ECO_SUMS)/scan.sum | $(ECO)/place.odb
+	$(call run_stage,scan,FLOW_IN=$(ECO)/place.odb FLOW_OUT=$@ ECO_CONES=$(ECO)/cones.txt \
+		CHAINS_IN=$(FLOW)/scan_stitch.chains.txt $(ROUTER) flow/eco1_scan.tcl,$(ECO))
+	@grep -h "^eco" $(ECO)/scan.log
+
+$(ECO)/route.odb: $(ECO_SUMS)/route.sum | $(ECO)/scan.odb
+	$(call run_stage,route,FLOW_IN=$(ECO)/scan.odb FLOW_OUT=$@ RELEASE_SPEF=$(FLOW)/final/lira.spef \
+		ECO_NETS="$(ECO)/logic.nets.txt $(ECO)/scan.nets.txt" $(ROUTER) flow/eco1_route.tcl,$(ECO))
+	@grep -h "^eco\|^worst" $(ECO)/route.log
+
+# final views and the GDS, as for the release
+$(ECO_FINAL)/lira.odb: $(ECO_SUMS)/final.sum | $(ECO)/route.odb
+	@mkdir -p $(ECO_FINAL)
+	$(call run_stage,final,FLOW_IN=$(ECO)/route.odb FLOW_OUT=$@ $(ROUTER) flow/final.tcl,$(ECO))
+	@grep -h "^figure\|corner\|^worst" $(ECO)/final.log
+
+$(ECO_FINAL)/lira.gds: $(ECO_FINAL)/lira.odb
+	$(call run_stage,gds,$(PYTHON) scripts/def_to_gds.py --def $(ECO_FINAL)/lira.def --platform $(PLATFORM_DIR) \
+		$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
+		--out $@,$(ECO))
+	@{ echo "eco figure cells_added $$(( $$(wc -l < $(ECO)/logic.added.txt) + $$(grep -c . $(ECO)/route.hold.txt) ))"; \
+		echo "eco figure cells_removed $$(grep -c . $(ECO)/logic.swept.txt)"; \
+		grep -h "^eco: .* cells of the release moved" $(ECO)/place.log | awk '{print "eco figure cells_moved", $$2}'; \
+		grep -h "^eco: .* nets rerouted" $(ECO)/route.log | awk '{print "eco figure nets_rerouted", $$2}'; \
+		grep -h "^worst final" $(ECO)/final.log | awk '{print "eco figure", $$4 "_" $$3 "_ps", $$5}'; \
+		grep -h "Number of violations" $(ECO)/route.log | tail -1 | awk '{print "eco figure drc_violations", $$NF + 0}'; } > $(ECO)/figures.txt
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco-equivalence: $(ECO_FINAL)/lira.odb
+	$(EQUIVALENCE_JOB) --stage eco1 --build $(ECO) --netlist $(ECO_FINAL)/lira.v --hints $(ECO)/synth/stages --hints $(FLOW)/synth/stages \
+		--platform $(PLATFORM_DIR) --threads $(THREADS) --reference "$(REFERENCE)" --rtl "$(ECO_RTL)" --run "$(EQUIVALENCE)"
+
+# scan shift through every chain of the ECO's routed netlist
+eco-scan-shift: $(ECO_FINAL)/lira.odb
+	python3 scripts/scan_shift.py --netlist $(ECO_FINAL)/lira.v --chains $(ECO)/scan.chains.txt \
+		--platform $(PLATFORM_DIR) --simulator "$(SIMULATION)" --work $(ECO)/sim/scan_shift
 
 # Hand-off views
 # The timing models come from a copy of the constraints without the driving
