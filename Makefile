@@ -150,11 +150,32 @@ ECO_RTL = $(ECO)/rtl/lira_pkg.sv $(filter-out $(ECO)/rtl/lira_pkg.sv,$(sort $(wi
 ECO_LEFS := $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
 
-.PHONY: eco eco-sources eco-synth eco-equivalence eco-scan-shift
+.PHONY: eco eco-sources eco-synth eco-equivalence eco-scan-shift eco-frozen-except eco-checks ci-eco
 
-eco: eco-sources $(ECO_FINAL)/lira.gds eco-equivalence eco-scan-shift
+eco: eco-sources $(ECO_FINAL)/lira.gds eco-equivalence eco-scan-shift eco-frozen-except
 	@cat $(ECO)/figures.txt
 	@cat $(ECO)/*.time
+
+# The sign-off configuration lists the swept gates and the new flops as the
+# frozen comparison's exceptions. The list is written by
+# scripts/frozen_except.py and must equal what the logic step did; the
+# broken copies in tests/cases/frozen_except_bad run first.
+ECO_CONFIG := signoff/lira_eco1.toml
+FROZEN_EXCEPT = python3 scripts/frozen_except.py --cones $(ECO)/cones.txt --swept $(ECO)/logic.swept.txt
+
+eco-frozen-except: $(ECO)/logic.odb
+	@for edits in tests/cases/frozen_except_bad/*.sed; do \
+		expected=$$(head -1 $$edits | sed 's/^# fails: //'); \
+		sed -f $$edits $(ECO_CONFIG) > $(ECO)/bad_config.toml; \
+		if $(FROZEN_EXCEPT) --check $(ECO)/bad_config.toml > $(ECO)/bad_config.log 2>&1; then \
+			echo "FAIL $$edits: the check passed a broken list"; exit 1; \
+		elif grep -q "^FAIL $$expected" $(ECO)/bad_config.log; then \
+			echo "PASS $$edits fails on $$expected"; \
+		else \
+			cat $(ECO)/bad_config.log; echo "FAIL $$edits: no FAIL on $$expected"; exit 1; \
+		fi; \
+	done
+	$(FROZEN_EXCEPT) --check $(ECO_CONFIG)
 
 eco-sources: $(ECO)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -223,7 +244,8 @@ $(ECO)/scan.odb: $(ECO_SUMS)/scan.sum | $(ECO)/place.odb
 
 $(ECO)/route.odb: $(ECO_SUMS)/route.sum | $(ECO)/scan.odb
 	$(call run_stage,route,FLOW_IN=$(ECO)/scan.odb FLOW_OUT=$@ RELEASE_SPEF=$(FLOW)/final/lira.spef \
-		ECO_NETS="$(ECO)/logic.nets.txt $(ECO)/scan.nets.txt" $(ROUTER) flow/eco1_route.tcl,$(ECO))
+		ECO_NETS="$(ECO)/logic.nets.txt $(ECO)/scan.nets.txt" ECO_FILLERS=$(ECO)/place.fillers.txt \
+		$(ROUTER) flow/eco1_route.tcl,$(ECO))
 	@grep -h "^eco\|^worst" $(ECO)/route.log
 
 # final views and the GDS, as for the release
@@ -554,12 +576,31 @@ check-views: $(VIEWS)/lira.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lira_$(
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_CORES ?= 2
 SIGNOFF_FLAGS ?=
-signoff: views pictures
+#
+# The ECO level (lira_eco1) is built from the release's routed database and
+# gets the same checks on its own database, with its own views, reports and
+# simulation folders. Release 1.3's hand-off views are those in
+# build/eco1/views.
+ECO_LEVEL = FINAL=$(ECO_FINAL) VIEWS=$(ECO)/views TARGETS_DB=$(ECO_FINAL)/lira.odb \
+	REPORTS=$(BUILD)/reports/eco1 STAGE_LOGS=$(ECO)/views_logs SIM_NETLIST=$(ECO_FINAL)/lira.v \
+	SIM_BUILD=$(ECO)/sim SCAN_CHAINS=$(ECO)/scan.chains.txt FLOORPLAN_DEF=$(ECO_FINAL)/lira.def \
+	RESET_X_DESIGN=$(ECO)/design.json
+
+eco-checks: eco
+	@failed=""; \
+	for check in views scan-shift reset-x check-floorplan check-targets check-views; do \
+		$(MAKE) $$check $(ECO_LEVEL) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make eco-checks: failed:$$failed"; exit 1; fi
+
+signoff: views pictures eco
 	@failed=""; \
 	for check in scan-shift reset-x check-floorplan check-targets check-views; do \
 		$(MAKE) $$check SIM_NETLIST=$(FINAL)/lira.v || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	signoff run signoff/lira.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 || failed="$$failed signoff-eco1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # Continuous integration
@@ -568,7 +609,8 @@ signoff: views pictures
 model-check:
 	python3 model/test_model.py
 	python3 model/workload.py --out $(BUILD)/cases > $(BUILD)/cases.log
-	diff -r -q -x floorplan_bad -x scan_bad -x reset_x_bad -x targets_bad -x worst_paths_bad -x views -x views_bad tests/cases $(BUILD)/cases
+	diff -r -q -x floorplan_bad -x scan_bad -x reset_x_bad -x targets_bad -x worst_paths_bad -x views -x views_bad \
+		-x frozen_except_bad tests/cases $(BUILD)/cases
 
 ci-function: model-check reset-x-rtl
 	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -578,9 +620,15 @@ ci-flow: place
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
+# The ECO level's function checks on the patched copy, and its constraints on
+# the patched synthesis
+ci-eco: eco-synth
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco1
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco1_early
+
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-function ci-flow ci-eco
 
 clean:
 	rm -rf $(FLOW) $(BUILD)/signoff/early

@@ -8,6 +8,14 @@ read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
 set base [file rootname $::env(FLOW_OUT)]
 
+# The release's fillers are written down before they go, so that the routing
+# step can put back every one whose place no new cell took.
+set channel [open $base.fillers.txt w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $filler_cells} continue
+    puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+close $channel
 remove_fillers
 
 set channel [open $::env(ECO_ADDED)]

@@ -113,6 +113,55 @@ dict for {name flag} $touched {
 global_route -end_incremental -congestion_report_file $folder/route.congestion.rpt
 puts "eco: $rebuilt nets rerouted"
 
+# filler cells
+# The release's fillers go back where no new cell stands, and only the gaps
+# left beside the new cells get fillers of their own, ahead of detailed
+# routing as in the release. Fillers that gave their place are listed.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bin [expr {10 * $dbu}]
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        dict lappend taken [$box yMin],$x [list [$box xMin] [$box xMax]]
+    }
+}
+set restored 0
+set given_up {}
+set channel [open $::env(ECO_FILLERS)]
+while {[gets $channel line] >= 0} {
+    lassign $line name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set overlap 0
+    for {set column [expr {$x / $bin}]} {$column <= $x_max / $bin} {incr column} {
+        if {![dict exists $taken $y,$column]} continue
+        foreach span [dict get $taken $y,$column] {
+            lassign $span left right
+            if {$left < $x_max && $right > $x} {
+                set overlap 1
+            }
+        }
+    }
+    if {$overlap} {
+        lappend given_up $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+close $channel
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set channel [open $base.fillers_removed.txt w]
+puts $channel [join $given_up \n]
+close $channel
+puts "eco: $restored fillers of the release kept, [llength $given_up] gave their place to new cells"
+
 # detailed route
 detailed_route -output_drc $folder/route.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
@@ -122,10 +171,6 @@ detailed_route -output_drc $folder/route.drc.rpt -bottom_routing_layer [lindex [
 # nothing to find. It runs to show that.
 check_antennas
 
-# filler cells
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
 
 if {[grid_shapes] ne $grid_before} {
     error "eco route: the power grid on M8 and M9 changed"

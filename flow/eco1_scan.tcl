@@ -108,6 +108,36 @@ foreach inst [$block getInsts] {
     dict lappend by_branch [branch_of $inst] $inst
 }
 
+# The neighbour is taken from the new flop's own register if the release
+# has other bits of it, else from its own unit, so that the new paths run
+# between flops on the same or nearby leaves, like the old ones beside them.
+proc register_of {name} {
+    regsub {\$.*$} $name {} name
+    regsub {\\?\[\d+\\?\]$} $name {} name
+    return $name
+}
+proc nearby_kin {name candidates} {
+    set register [register_of $name]
+    set unit [lindex [split $name .] 0]
+    set same_register {}
+    set same_unit {}
+    foreach candidate $candidates {
+        set other [$candidate getName]
+        if {[register_of $other] eq $register} {
+            lappend same_register $candidate
+        } elseif {[lindex [split $other .] 0] eq $unit} {
+            lappend same_unit $candidate
+        }
+    }
+    if {[llength $same_register]} {
+        return $same_register
+    }
+    if {[llength $same_unit]} {
+        return $same_unit
+    }
+    return $candidates
+}
+
 # stitching
 # The new flop goes between its neighbour and the neighbour's successor, so
 # the chain keeps its ends, and it takes the neighbour's clock leaf and
@@ -123,7 +153,7 @@ dict for {name branch} $new {
     lassign [centre $flop] x y
     set best ""
     set best_distance 0
-    foreach candidate [dict get $by_branch $branch] {
+    foreach candidate [nearby_kin $name [dict get $by_branch $branch]] {
         lassign [centre $candidate] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "" || $distance < $best_distance} {

@@ -1,0 +1,2 @@
+# fails: frozen except
+/u_sequencer.cu_interval_open/d

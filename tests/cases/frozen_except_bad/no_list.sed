@@ -1,0 +1,2 @@
+# fails: frozen except
+/^except = \[/,/^\]/d
