@@ -435,8 +435,10 @@ document alone, by working each case below by hand.
        back, so fillers of release 1.2 at sites that new cells take vanish
        and the frozen placement comparison counts them as removed.
      - medium
-     - The fillers that give their sites to new cells are listed with the
-       swept gates as removed cells, with their reason.
+     - The routing step puts every release filler back where no new cell
+       stands and lists those that gave their place. The frozen comparison
+       turned out to leave fillers out: run 22's first comparison, with
+       every filler placed anew, flagged only the 46 swept gates.
      - ``lira_eco1`` frozen check
    * - E4
      - The new loads go on shared nets (the snapshot's load enable grows from
@@ -446,9 +448,11 @@ document alone, by working each case below by hand.
        copying them would add up to 96 cones against a bound with 20 cells to
        spare.
      - medium
-     - The logic step leaves buffers and inverter pairs out of the cone
-       comparison and prints the registers that it copies, which the run
-       record compares with the plan's 17 and 65.
+     - The cone step compares by function, with a SAT sweep of both
+       netlists in one miter, because leaving buffers and inverters out was
+       not enough (35,773 of 38,985 unchanged cones differ cell for cell in
+       run 22). It printed 17 changed endpoints and 65 new registers, the
+       plan's numbers.
      - the logic step's list in the ECO's run record; equivalence of the ECO
        netlist with the patched RTL
    * - E5
@@ -458,10 +462,12 @@ document alone, by working each case below by hand.
        of skew, more than one hold buffer a flop. The new scan links exist
        only in shift, which a repair in the functional constraints misses.
      - medium
-     - Each new flop hangs on the leaf of the old register next to which it
-       works (``cu_total``, the old bits of ``captured`` and
-       ``destination_value``) and is stitched after a flop on that leaf. Hold
-       is repaired in both modes' constraints.
+     - Each new flop hangs on the leaf of the nearest flop of its own
+       register (the old bits of ``captured`` and ``destination_value``), or
+       else of its own unit (the sequencer's, next to ``cu_total``), and is
+       stitched right after it. Hold is repaired on the functional
+       constraints, as in the release's flow, and sign-off judges both
+       modes.
      - ``lira_eco1`` hold in both modes at both corners
    * - E6
      - The power bound of 124 mW is 6.7 mW above release 1.2's 117.3 mW,

@@ -1273,30 +1273,42 @@ block's limits.
 #. make copies ``rtl/`` and ``tb/``, applies the RTL patch and the testbench
    patch from ``eco/`` to the copies, and synthesizes the patched RTL with
    the release's synthesis script and constraints.
-#. The logic step compares the two synthesized netlists register by
-   register. Buffers and inverter pairs are left out of the comparison,
-   because the new loads on shared nets (the snapshot's load enable, the
-   transfer flag) are buffered differently by synthesis without a change of
-   function. A register whose fan-in cone differs, or that is new, has its
-   cone copied from the new netlist into the routed database, with its
-   leaves joined to the nets of the matching registers, ports and macro
-   pins. The step prints the registers that it copies, which the run record
-   compares with the 17 changed and 65 new ones above. New registers become
-   mux-scan flops as in the scan swap. Each hangs on the clock-tree leaf of
-   the old register next to which it works: the sequencer's on that of
-   ``cu_total``, the new bits of ``captured`` and ``destination_value`` on
-   those of their old bits. So the new paths copy old ones whose hold
-   already closes. Each is stitched into the chain right after a flop on
-   that same leaf, and joins that flop's ``scan_en`` net. Gates that drive
-   nothing any more are swept. The chain file is written again for the scan
-   shift simulation.
-#. The placement step removes the filler cells, puts each new cell next to
-   the cells that it connects to and legalizes with every unchanged cell
-   locked, so that only new cells move.
+#. The cone step compares the two synthesized netlists endpoint by
+   endpoint (register, clock gate and macro inputs, and output ports). The
+   comparison is by function, not by structure: synthesis of the patched
+   RTL maps most unchanged logic differently (run 22: 35,773 of 38,985
+   shared endpoints differ cell for cell), so both netlists' logic goes into
+   one miter over the shared register outputs, ports and macro pins, and a
+   SAT sweep proves which endpoints are equal. An endpoint left undecided
+   counts as changed, which only makes the patch larger. The step prints the
+   changed endpoints and the new registers, which the run record compares
+   with the 17 and 65 above.
+#. The logic step copies the fan-in cone of each changed endpoint and new
+   register from the new netlist into the routed database, with its leaves
+   joined to the nets of the matching registers, ports and macro pins. New
+   registers become mux-scan flops as in the scan swap, and gates that drive
+   nothing any more are swept.
+#. The placement step removes the filler cells, puts each new cell at the
+   mean of the pins that it connects to and legalizes with every unchanged
+   cell locked, so that only new cells move. The step stops if any cell of
+   the release moved.
+#. The scan step stitches each new flop into the chain right after a
+   neighbour on the same clock branch: the nearest flop of its own register
+   if the release has other bits of it (the new bits of ``captured`` and
+   ``destination_value``), else the nearest flop of its own unit (the
+   sequencer's next to ``cu_total`` and its neighbours). The new flop takes
+   that neighbour's clock-tree leaf and ``scan_en`` net, so the new paths
+   run between flops on the same or nearby leaves, like the old ones beside
+   them, and no lockup latch is needed. The chain file is written again for
+   the scan shift simulation.
 #. The routing step runs an incremental global route over the new and
-   changed nets, repairs hold at the fast corner with buffers alone, in the
-   functional and the shift constraints, puts the fillers back, routes in
-   detail, and checks antennas.
+   changed nets and repairs hold at both corners with buffers alone, only
+   where an endpoint misses. The repair reads the functional constraints,
+   as the release's flow does; the scan links rest on the neighbour rule
+   above, and sign-off judges hold in both modes. The release's fillers go
+   back wherever no new cell stands, the gaps beside the new cells get
+   fillers of their own, and the touched nets are routed in detail and
+   checked for antennas. The step stops if the M8 and M9 grid changed.
 #. The final step writes the DEF, netlist, parasitics and GDS as the
    release does, and the equivalence checker proves the ECO netlist equal
    to the patched RTL.
@@ -1310,9 +1322,11 @@ Frozen items and own targets
 The sign-off configuration of the ECO compares the final layout with release
 1.2's routed DEF and keeps the ports, pin shapes, pin order, outline,
 placement, clock tree, and the M8 and M9 power grid. The exceptions are the
-swept gates and the filler cells that give their sites to new cells, which
-the placement comparison counts as removed, and the new flops, which the
-clock-tree comparison counts as added sinks. No start cell may move.
+swept gates, which the placement comparison counts as removed, and the new
+flops, which the clock-tree comparison counts as added sinks.
+``scripts/frozen_except.py`` writes that list from the logic step, and
+``make eco`` fails if the configuration's list differs from it. The
+comparison leaves filler cells out. No start cell may move.
 
 =================  =====  ================================================
 Figure             Bound  Reason
