@@ -48,21 +48,24 @@ def main():
                 raise ValueError("no model for %s" % ", ".join(missing))
             sources = [work / "cells.v", *models, Path(args.netlist).resolve()]
         else:
+            # File names count from the project's root, as for the sign-off
+            # command, so a design file of a patched copy (an ECO's) serves too.
             design = json.loads(Path(args.design).read_text())
-            root = Path(args.design).resolve().parent
-            rtl = [root / name for name in design["files"]]
+            rtl = [Path(name).resolve() for name in design["files"]]
             if args.patch:
+                # The copy keeps each file under its folder's name (rtl/),
+                # which the patch names.
                 copy = work / "patched"
                 shutil.rmtree(copy, ignore_errors=True)
-                for path in rtl:
-                    target = copy / path.relative_to(root)
+                copied = [copy / path.parent.name / path.name for path in rtl]
+                for path, target in zip(rtl, copied):
                     target.parent.mkdir(parents=True, exist_ok=True)
                     shutil.copy(path, target)
                 applied = subprocess.run(["patch", "-p1", "-d", str(copy), "-i", str(Path(args.patch).resolve())],
                                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
                 if applied.returncode:
                     raise ValueError("the patch does not apply: " + applied.stdout.strip())
-                rtl = [copy / path.relative_to(root) for path in rtl]
+                rtl = copied
             # kit cells that the RTL instantiates, the clock gate aside, which has its own model
             masters = set()
             for path in rtl:

@@ -139,7 +139,12 @@ takes the design through synthesis, floorplan, power grid, scan, global and
 detailed placement (`make place`), proves the placed netlist equal to the RTL
 (`make equivalence`), holds the placed design to the floorplan and scan
 targets and sees that check fail on its bad inputs (`make check-floorplan`),
-and runs `signoff run --early` on the placed design (`make early`).
+and runs `signoff run --early` on the placed design (`make early`). For the
+ECO level it applies the patches in `eco/` to a copy of the RTL and the
+testbench (`make eco-sources`), runs `signoff run signoff/lira_eco1.toml
+--only lock,design,bench,mutants,coverage` on that copy, synthesizes it
+(`make eco-synth`) and runs the ECO level's `signoff run --early` on that
+netlist. The two levels' function checks and the flow run side by side.
 
 `make signoff` builds every stage to GDS and the hand-off views (`make
 views`), then runs the scan shift simulation (`make scan-shift`), the
@@ -148,6 +153,10 @@ check, the clock-arrival report with the check of the targets that the
 sign-off command does not measure (`make check-targets`), the check of the
 LEF abstract, the timing models and the SDC views against the routed
 design (`make check-views`), and the full `signoff run signoff/lira.toml`.
-Each of the project's checks is first seen to fail on its bad inputs in
-`tests/cases`. It also redraws the routed layout and the placement coloured
+It then builds the ECO from that routed database (`make eco`: the patched
+copy's synthesis, the cone transfer, the ECO's placement, scan, routing and
+final stages, the equivalence proof against the patched RTL and the scan
+flush), runs the same five checks and the views on the ECO's database (`make
+eco-checks`), and the full `signoff run signoff/lira_eco1.toml`. Each of the
+project's checks is first seen to fail on its bad inputs in `tests/cases`. It also redraws the routed layout and the placement coloured
 by unit (`make pictures`) into `doc/`.
