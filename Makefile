@@ -200,7 +200,9 @@ $(ECO)/design.json: $(ECO_SUMS)/sources.sum
 	patch -d $(ECO) -p1 --batch --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_TB_PATCH)
 	$(PYTHON) scripts/eco_design.py --design design.json --copy $(ECO) --cases "$(ECO_CASES)" --out $@
 
-$(ECO_SUMS)/synth.sum: $(ECO_SUMS)/sources.sum tools/synth.tcl constraints/func.sdc tools/tools.mk FORCE
+# Synthesis follows the RTL and its patch alone, so a change of the bench
+# patch starts no new synthesis.
+$(ECO_SUMS)/synth.sum: $(ECO_RTL_PATCH) $(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(content_sum)
 
 $(ECO_NETLIST): $(ECO_SUMS)/synth.sum | $(ECO)/design.json
