@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 92e10ff..120f4d2 100644
+index 92e10ff..6b45c98 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -27,7 +27,8 @@ so a beat taken before the block is ready shows up as a wrong word later. At
@@ -22,7 +22,7 @@ index 92e10ff..120f4d2 100644
                                                       (BUSY in traffic and idle after), bad candidate words and the
                                                       ``ERROR`` bits they raise, ``irq`` for each enable bit, write one
                                                       to clear, configuration written while enabled,
-@@ -68,12 +70,14 @@ Plusargs                           Case              Checks
+@@ -68,12 +70,16 @@ Plusargs                           Case              Checks
  ``+test=stalls +seed=2``           stalls            as seed 1, with ``res_ready`` held low for 4,000 cycles from nine
                                                       CUs before the end of each CTU but the last, candidate words
                                                       held back for CUs 140 to 159, the decision queue filled after
@@ -34,12 +34,14 @@ index 92e10ff..120f4d2 100644
                                                       accesses, both together, all 40 ns long, in mid-traffic, then
                                                       ``rst_n`` in a ``src_`` and a ``cand_`` transfer and
 -                                                     ``presetn`` in a read with ``test_mode`` at 1
-+                                                     ``presetn`` in a read with ``test_mode`` at 1, and each reset
-+                                                     alone once ``CU_INTERVAL_MAX`` is above 0
++                                                     ``presetn`` in a read with ``test_mode`` at 1, each reset
++                                                     alone once ``CU_INTERVAL_MAX`` is above 0, and with the block
++                                                     disabled ``presetn`` between the reads of a pair and reads of
++                                                     0x024, 0x028 and 0x02C set up around the end of ``presetn``
  ``+test=cdc +seed=4``              errors            20 passes: each reset alone at eight phases of a ``CU_COUNT``
                                                       read and twice after an erroneous CU, the ``pclk`` phase moved
                                                       each time
-@@ -199,7 +203,71 @@ the decision queue and never fall, once the count of the previous pass, which
+@@ -199,7 +205,102 @@ the decision queue and never fall, once the count of the previous pass, which
  a read just after the enable may still return, has been replaced.
  
  A watchdog fails the run when no port and no APB access has moved for 20,000
@@ -86,14 +88,45 @@ index 92e10ff..120f4d2 100644
 +``presetn`` alone                   after ENABLED falls and the lag  the pair that the core kept
 +both resets                         after the lag                    a count and maximum of 0
 +disable                             after the lag                    the pair that the core kept
++``presetn`` between the reads of a  second read in the first         0 from the second read, the kept count from
++pair, block disabled                ``pclk`` cycle after the         the first and third, then the pair that the
++                                    release, third after the lag     core kept when the rule repeats the reads
++``presetn`` alone, block disabled   0x024, 0x028 and 0x02C set up    ``ID`` with revision 1, 0 from 0x028 and 0
++                                    in the last two cycles of the    with ``pslverr`` from 0x02C, each with
++                                    reset and the first three after  ``pready``
 +==================================  ===============================  ==============================================
 +
-+The resets run has the first five rows, restart_resets the first and the last
-+three, and cdc the first and the fourth in each of its passes. The read in the
++The resets run has every row, restart_resets the first and the fourth to
++sixth, and cdc the first and the fourth in each of its passes. The read in the
 +first cycle after an APB reset relies on the crossing that the plan describes:
 +the first snapshot after the reset waits for the request and then for the
 +acknowledge through two ``pclk`` flops, so it lands after that read has taken
 +``prdata``.
++
++The last two rows come in the resets run after the APB reset between
++accesses. The bench waits for a maximum above 0 in traffic, disables the
++block and checks the pair that the core kept, which holds 2 or more
++decisions. It then reads a pair with an APB reset inside, the case that the
++rule on a maximum of 0 is there for. ``presetn`` falls 1 ns after the edge
++that ends the first read and is held for 40 ns. The second read starts at
++the first ``pclk`` edge after the release, waits with ``pready`` at 0 until
++the registers have left reset, and takes its data before the first snapshot
++after the reset can land, so it reads 0. The third read waits 11 ``pclk``
++cycles and returns the kept count. The two counts agree, so only the second
++rule makes the reads repeat, and the repeated reads must give the kept pair.
++The run fails when the second read is not 0 or the third not the kept count,
++since the case would then not reach that rule.
++
++Still disabled, the bench reads ``ID``, ``CU_INTERVAL_MAX`` and 0x02C, each
++after an APB reset of its own, with the setup phase in each of the five
++``pclk`` cycles from two before the registers leave reset to the third after.
++``presetn`` falls 1 ns after a ``pclk`` edge and rises 1 ns after the fourth
++edge from there, so the registers are in reset from the second edge to the
++sixth and the reads are set up at edges four to eight. The first snapshot
++after the reset lands no earlier than the ninth edge, where the last of these
++reads takes its data, so 0x028 must read 0 in all five. After these resets
++the bench checks the reset values and, once the lag has passed, the pair that
++the core kept.
 +
 +In the seed 2 stalls run ``dec_ready`` is held low for 65,600 cycles once
 +decision 59 has been taken, while the other ports run as usual. The interval
@@ -113,7 +146,7 @@ index 92e10ff..120f4d2 100644
  Scan shift
  ----------
 diff --git a/tb/lira_tb.sv b/tb/lira_tb.sv
-index 402009c..fd48d40 100644
+index 402009c..5f3c9c5 100644
 --- a/tb/lira_tb.sv
 +++ b/tb/lira_tb.sv
 @@ -26,6 +26,13 @@ module lira_tb;
@@ -461,7 +494,7 @@ index 402009c..fd48d40 100644
      check_registers_kept(irq_enable, $sformatf("after a core reset in a transfer on port %0d", port));
      wait_status(STATUS_READY, 1'b1, "after the core reset");
      $display("core reset in a transfer cycle on port %0d at %0t", port, $realtime);
-@@ -1365,9 +1541,50 @@ module lira_tb;
+@@ -1365,9 +1541,124 @@ module lira_tb;
      check_reset_values("after the APB reset");
      wait_status(STATUS_ENABLED, 1'b0, "after the APB reset", 3);
      check_traffic_dropped(100);
@@ -509,10 +542,84 @@ index 402009c..fd48d40 100644
 +    $display("APB reset with CU_INTERVAL_MAX at %0d cycles at %0t", port_interval_max, $realtime);
 +  endtask
 +
++  // disabled with a pair of 2 or more decisions and a maximum above 0
++  task automatic disable_with_interval();
++    wait_decisions(3);
++    wait_interval_above_zero("CU_INTERVAL_MAX before a disable");
++    apb_write(REG_CTRL, 32'h0);
++    wait_status(STATUS_ENABLED, 1'b0, "after a disable with CU_INTERVAL_MAX above 0", 3);
++    check_traffic_dropped(50);
++    check_interval_settled("CU_COUNT and CU_INTERVAL_MAX kept through a disable");
++    if (port_count < 2 || port_interval_max == 0)
++      fail($sformatf("disabled with %0d dec_ transfers and a largest interval of %0d, too few for a pair read",
++                     port_count, port_interval_max));
++  endtask
++
++  // The second read of the pair comes in the first pclk cycle after presetn
++  // rises, before the first snapshot after the reset can land, and must read 0.
++  // The third waits for the snapshot lag and reads the kept count again. The
++  // counts then agree, so only the rule on a maximum of 0 repeats the reads.
++  task automatic apb_reset_in_pair();
++    logic [31:0] count;
++    logic [31:0] maximum;
++    logic [31:0] again;
++    bit consistent;
++    apb_read(REG_CU_COUNT, count);
++    #(1.0);
++    pulse_apb_reset(RESET_LENGTH);
++    apb_read(REG_CU_INTERVAL_MAX, maximum);
++    wait_pclk(SNAPSHOT_LAG + 1);
++    apb_read(REG_CU_COUNT, again);
++    if (count != port_count || maximum !== 32'h0 || again != port_count)
++      fail($sformatf("APB reset in a pair read: CU_COUNT %0d, CU_INTERVAL_MAX %0d, CU_COUNT %0d, expected %0d, 0, %0d",
++                     count, maximum, again, port_count, port_count));
++
++    // the reads repeated as the rule asks
++    read_interval_pair(count, maximum, 1'b0, "pair read repeated after an APB reset", consistent);
++    if (count != port_count || maximum !== 32'(port_interval_max))
++      fail($sformatf("pair read repeated after an APB reset: CU_COUNT %0d and CU_INTERVAL_MAX %0d, kept %0d and %0d",
++                     count, maximum, port_count, port_interval_max));
++    $display("APB reset in a pair read: %0d, 0, %0d, then %0d and %0d as kept", port_count, port_count, count,
++             maximum);
++  endtask
++
++  // Reads set up in each of the last two pclk cycles in which the APB
++  // registers are held in reset and the first three after it. presetn falls
++  // 1 ns after a pclk edge and rises 1 ns after the fourth edge from there, so
++  // the registers are in reset from the second edge to the sixth. The first
++  // snapshot after the reset lands no earlier than the ninth edge, where the
++  // last of these reads takes its data, so 0x028 reads 0 in all five.
++  task automatic reads_around_apb_reset();
++    logic [11:0] addresses [0:2];
++    logic [31:0] values [0:2];
++    logic errors [0:2];
++    logic [31:0] data;
++    logic error;
++    addresses = '{REG_ID, REG_CU_INTERVAL_MAX, 12'h02C};
++    values = '{ID_VALUE, 32'h0, 32'h0};
++    errors = '{1'b0, 1'b0, 1'b1};
++    foreach (addresses[i])
++      for (int cycle = -2; cycle <= 2; cycle++) begin
++        @(posedge pclk);
++        fork
++          begin
++            #(1.0);
++            pulse_apb_reset(RESET_LENGTH);
++          end
++        join_none
++        wait_pclk(5 + cycle);
++        apb_access(1'b0, addresses[i], 32'h0, data, error);
++        if (data !== values[i] || error !== errors[i])
++          fail($sformatf("0x%03h set up %0d cycles from the end of an APB reset: %h pslverr %b, expected %h pslverr %b",
++                         addresses[i], cycle, data, error, values[i], errors[i]));
++      end
++    $display("ID, CU_INTERVAL_MAX and 0x02C read in the cycles around the end of an APB reset");
++  endtask
++
    task automatic reprogram(input logic [31:0] irq_enable);
      apb_write(REG_SLICE_QP, config_words[0]);
      apb_write(REG_PIC_WIDTH, config_words[1]);
-@@ -1399,6 +1616,7 @@ module lira_tb;
+@@ -1399,6 +1690,7 @@ module lira_tb;
      core_reset_in_transfer(1, irq_enable);
      core_reset_in_transfer(2, irq_enable);
      core_reset_in_transfer(3, irq_enable);
@@ -520,11 +627,19 @@ index 402009c..fd48d40 100644
  
      // APB reset alone, in a read and in a write
      wait_decisions(2);
-@@ -1415,14 +1633,21 @@ module lira_tb;
+@@ -1415,14 +1707,29 @@ module lira_tb;
      check_reset_values("after an APB reset between accesses");
      wait_status(STATUS_ENABLED, 1'b0, "after an APB reset between accesses", 3);
      check_traffic_dropped(50);
 +    check_interval_settled("CU_COUNT and CU_INTERVAL_MAX kept through an APB reset between accesses");
++    reprogram(irq_enable);
++
++    // APB resets with the block disabled and holding a pair
++    disable_with_interval();
++    apb_reset_in_pair();
++    reads_around_apb_reset();
++    check_reset_values("after the APB resets with the block disabled");
++    check_interval_settled("CU_COUNT and CU_INTERVAL_MAX kept through the APB resets");
 +    reprogram(irq_enable);
 +
 +    // APB reset alone, CU_INTERVAL_MAX read in the first pclk cycle after it
@@ -542,7 +657,7 @@ index 402009c..fd48d40 100644
      reprogram(irq_enable);
  
      // scan test mode, where the reset pins act without their synchronizers
-@@ -1480,6 +1705,7 @@ module lira_tb;
+@@ -1480,6 +1787,7 @@ module lira_tb;
      wait_reload_beat(0, draw);
      pulse_core_reset(RESET_LENGTH);
      restart_traffic();
@@ -550,7 +665,7 @@ index 402009c..fd48d40 100644
      check_registers_kept(irq_enable, "after a core reset in a reload");
      wait_status(STATUS_READY, 1'b1, "after the core reset in a reload");
  
-@@ -1489,6 +1715,7 @@ module lira_tb;
+@@ -1489,6 +1797,7 @@ module lira_tb;
      check_reset_values("after an APB reset in a reload");
      wait_status(STATUS_ENABLED, 1'b0, "after an APB reset in a reload", 3);
      check_traffic_dropped(100);
@@ -558,7 +673,7 @@ index 402009c..fd48d40 100644
      reprogram(irq_enable);
  
      // both resets, in the first reload
-@@ -1497,6 +1724,7 @@ module lira_tb;
+@@ -1497,6 +1806,7 @@ module lira_tb;
      apb_expect(REG_CTRL, 32'h1, 32'h0, "CTRL in the first cycle after both resets in a reload");
      check_reset_values("after both resets in a reload");
      check_traffic_dropped(50);
@@ -566,7 +681,7 @@ index 402009c..fd48d40 100644
      reprogram(irq_enable);
  
      // disable in the second reload
-@@ -1504,6 +1732,7 @@ module lira_tb;
+@@ -1504,6 +1814,7 @@ module lira_tb;
      apb_write(REG_CTRL, 32'h0);
      wait_status(STATUS_ENABLED, 1'b0, "after a disable in a reload", 3);
      check_traffic_dropped(50);
@@ -574,7 +689,7 @@ index 402009c..fd48d40 100644
      enable_block();
  
      // last pass to the end
-@@ -1576,6 +1805,7 @@ module lira_tb;
+@@ -1576,6 +1887,7 @@ module lira_tb;
      wait_pclk(10);
      apb_expect(REG_ERROR, ERROR_ALL, {27'h0, errors_before(first_error + 1)}, "ERROR after the first CUs");
      apb_expect(REG_CU_COUNT, 32'hFFFF_FFFF, first_error + 1, "CU_COUNT after the first CUs");
@@ -582,7 +697,7 @@ index 402009c..fd48d40 100644
      if (irq !== 1'b1)
        fail("irq low with an error set and enabled");
      apb_write(REG_ERROR, ERROR_ALL);
-@@ -1600,8 +1830,10 @@ module lira_tb;
+@@ -1600,8 +1912,10 @@ module lira_tb;
        apb_expect(REG_IRQ_ENABLE, 32'h1F, ERROR_ALL, "IRQ_ENABLE after a core reset");
        wait_status(STATUS_READY, 1'b1, "after a core reset");
        apb_expect(REG_CU_COUNT, 32'hFFFF_FFFF, 32'h0, "CU_COUNT after a core reset");
@@ -593,7 +708,7 @@ index 402009c..fd48d40 100644
        configured = 1'b0;
      end
      irq_forbidden = 1'b0;
-@@ -1710,6 +1942,7 @@ module lira_tb;
+@@ -1710,6 +2024,7 @@ module lira_tb;
      check_reset_values("after reset from a random state");
      apb_expect(REG_STATUS, 32'h7, 32'h0, "STATUS after reset from a random state");
      apb_expect(REG_CU_COUNT, 32'hFFFF_FFFF, 32'h0, "CU_COUNT after reset from a random state");
@@ -601,7 +716,7 @@ index 402009c..fd48d40 100644
      apb_write(REG_IRQ_ENABLE, ERROR_ALL);
      irq_forbidden = 1'b1;
      open_case("stalls");
-@@ -1798,6 +2031,10 @@ module lira_tb;
+@@ -1798,6 +2113,10 @@ module lira_tb;
          cycle_budget = 150000;
          stalls_on = 1'b1;
          ctu_hold_on = seed % 2 == 0;
@@ -612,7 +727,7 @@ index 402009c..fd48d40 100644
          if (seed % 2 == 1) begin
            starve_first = 4;
            starve_last = 28;
-@@ -1822,6 +2059,8 @@ module lira_tb;
+@@ -1822,6 +2141,8 @@ module lira_tb;
          // ends of CTUs 0 and 1 keep the bank wanted next from being released.
          if (ctu_hold_on && ctu_holds < 2)
            fail($sformatf("residual port held at %0d CTU ends, expected 2", ctu_holds));
@@ -621,7 +736,7 @@ index 402009c..fd48d40 100644
        end
        "resets": begin
          cycle_budget = 100000;
-@@ -1855,6 +2094,8 @@ module lira_tb;
+@@ -1855,6 +2176,8 @@ module lira_tb;
  
      if (!finished) begin
        finished = 1'b1;
