@@ -263,6 +263,29 @@ reset synchronizers so that the reset pins reach the flops directly. In
 operation ``test_mode``, ``scan_en`` and ``scan_in`` must be 0. The chain
 lengths, and which chain is on ``pclk``, come with the netlist.
 
+Revision 1
+----------
+
+Release 1.3 is release 1.2 with one functional ECO made on its routed
+database. It adds the read-only register ``CU_INTERVAL_MAX`` at 0x028, the
+largest CU interval since ENABLE last rose, and ``ID[15:12]`` reads 1 where
+release 1.2 reads 0. The interface document (CU interval register) gives the
+register, how software reads it with ``CU_COUNT`` as a consistent pair, and
+what it does at each reset and at a restart. In release 1.2 an access to
+0x028 returns ``pslverr``, so software tells the two apart by the revision
+field.
+
+Nothing else changes for the encoder core. The ports, pin shapes and their
+order, the outline, the clock pins, the macros and the M8 and M9 grid are
+those of release 1.2, and the sign-off configuration of the ECO holds them to
+it. The ECO adds 65 flops, 49 on ``clk`` and 16 on ``pclk``. They join
+existing scan chains, chain 0 (now 2,430 flops) and the ``pclk`` chain 15
+(now 155), so those two chains are longer than in release 1.2. The 16 chains
+and their ports stay as they were.
+
+The hand-off views of release 1.3 are written from the ECO's database into
+``build/eco1/views``.
+
 Hand-off views
 --------------
 

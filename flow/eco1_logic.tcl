@@ -36,7 +36,15 @@ proc net_of {name} {
         set leaf [dict get $leaves $name]
         switch -- [lindex $leaf 0] {
             port {
+                # An input port meets only its input buffer in the release,
+                # so a cone reads the buffer's output, never the port net.
                 set net [[$block findBTerm [lindex $leaf 1]] getNet]
+                set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+                if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+                } else {
+                    error "eco logic: port [lindex $leaf 1], which a cone reads, has no single input buffer"
+                }
             }
             pin {
                 lassign $leaf kind inst_name pin
