@@ -39,7 +39,12 @@ proc net_of {name} {
                 # An input port meets only its input buffer in the release,
                 # so a cone reads the buffer's output, never the port net.
                 set net [[$block findBTerm [lindex $leaf 1]] getNet]
-                set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend loads $iterm
+                    }
+                }
                 if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
                 } else {
