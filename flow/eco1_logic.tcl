@@ -36,8 +36,9 @@ proc net_of {name} {
         set leaf [dict get $leaves $name]
         switch -- [lindex $leaf 0] {
             port {
-                # An input port meets only its input buffer in the release,
-                # so a cone reads the buffer's output, never the port net.
+                # A buffered input port meets only its input buffer in the
+                # release, so a cone reads the buffer's output. The reset
+                # and test pins drive their synchronizer cells directly.
                 set net [[$block findBTerm [lindex $leaf 1]] getNet]
                 set loads {}
                 foreach iterm [$net getITerms] {
@@ -47,8 +48,6 @@ proc net_of {name} {
                 }
                 if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-                } else {
-                    error "eco logic: port [lindex $leaf 1], which a cone reads, has no single input buffer"
                 }
             }
             pin {

@@ -26,6 +26,7 @@ A release is named by its commit. `git checkout <commit>` followed by
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.3 | (not yet released) | 22 (`runs/22_eco1_first.rst`) | `lira_eco1` not signed off: one electrical item failed in run 22 | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
 | 1.2 | `0297b67` | 21 (`runs/21_release.rst`) | **SIGNOFF PASS** | a clock gate at each SRAM clock pin, which took the workload power from 155.0 to 117.3 mW; SDC views that read without the sign-off procedures; the pictures redrawn by the sign-off run |
 | 1.1 | `28b7eae` | 18 (`runs/18_regfile_grid.rst`) | **SIGNOFF PASS** | denser power straps over the register files (VDD drop 2.26% to 1.83%); a restart case with a reload of A = 255 |
 | 1.0 | `3852212` | 14 (`runs/14_release.rst`) | not signed off | the dirty-region restart (command 3 and its reload); the run failed the slew at 102 scan-enable pins and lost its report when the machine ran out of memory |
@@ -53,6 +54,7 @@ power, and are estimates.
 | Skew over flops and SRAM clock pins | 80 ps | 46.7 ps slow, 33.4 ps fast | `make check-targets` |
 | Insertion delay | at most 350 ps | 318.7 ps slow, 211.3 ps fast | `make check-targets` |
 | SRAM clock pins ahead of their launching registers | 30 to 40 ps | 30.1 to 38.2 ps on all 17 pins, each behind its own clock gate | `make check-targets` |
+| SRAM clock edge at the 17 SRAM clock pins | at most 60 ps (the sign-off clock-pin bar, see `doc/plan.rst`) | 31.5 ps slow, 16.6 ps fast, on run 21's database | `make check-targets` |
 | Hold buffers | under 10% of cell area | 0.49% (2,344 cells) | `make check-targets` |
 | SLVT share | at most 25% of cells | 2.8% | `make check-targets` |
 | Starting utilization | 52% | 52.2% (core 390.96 x 217.62 um, 1.80:1) | `make check-targets`, `make check-floorplan` |
@@ -76,7 +78,37 @@ power, and are estimates.
 | Die area (goal) | at most 87,730 um2 | 87,728 um2 | `signoff` goals |
 | Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | run 21 |
 
+The first functional ECO (`lira_eco1`) has targets of its own, derived in
+`doc/plan.rst` (First functional ECO). Its figures are from run 22, not yet
+a release:
+
+| ECO target | Limit | Run 22 | Check |
+|---|---|---|---|
+| Cells added | at most 700 | 395 (65 flops, 330 gates, no hold buffer) | `signoff` frozen and goals |
+| Cells moved | 0 | 0 | `signoff` frozen and goals |
+| Nets rerouted | at most 1,500 | 599 | `signoff` frozen and goals |
+| Ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but for the 46 swept gates and 65 new flops | unchanged | `signoff` frozen |
+| Power, workload, typical corner | at most 124 mW | 117.3 mW | `signoff` power and goals |
+| Every other limit of the block | as for `lira` | all passed but the port buffers of 14 APB inputs (open) | `signoff`, `make eco-checks` |
+
 ## Status
+
+Release 1.3 is under way as the block's first functional ECO. Release 1.2
+stays frozen: its RTL and flow scripts are unchanged and `make` rebuilds its
+database. The change is specified in `doc/interface.rst` (CU interval
+register) and `doc/plan.rst` (First functional ECO), reviewed before its
+patch (`doc/design_review.rst`, E1 to E8), and made by the patches in `eco/`
+on a copy of the RTL and the testbench and by the ECO stages
+`flow/eco1_*.tcl` on release 1.2's routed database, with the sign-off level
+`lira_eco1` (`signoff/lira_eco1.toml`). Run 22 took it to GDS: 395 cells
+added against the ECO's bound of 700, 46 swept, none of release 1.2's cells
+moved, 599 nets rerouted against 1,500, the ECO's netlist proved equal to
+the patched RTL, the power 117.3 mW as in release 1.2, and every project
+check passed on the ECO's database. Sign-off at `lira_eco1` failed one item,
+14 APB inputs that the copied gates read without their input buffer. The
+fix is in the logic step, and the ECO level is not signed off until a run
+passes. The release run of 1.3, `make signoff` on a clean checkout with both
+levels, has not been made yet.
 
 The RTL, the reference model, the testbench, the constraints, the flow to
 GDS and the hand-off views are in place, and `make signoff` rebuilds them
@@ -116,7 +148,8 @@ needs.
 | `flow/` | one Tcl script per stage of the layout flow, from floorplan to the ECO and the hand-off views |
 | `scripts/` | the project's own checks and reports, the GDS merge and the feed-point generator |
 | `tools/` | the tool commands, the synthesis script and the tools' versions (`tools/README.rst`) |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of the block (`lira`) and of its first ECO (`lira_eco1`), the settings they share, the specification's limits and the open items |
+| `eco/` | the first functional ECO's patches to the RTL and the testbench, applied by make to copies under `build/eco1` |
 | `doc/` | specification (`plan.rst`), interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each |
 
@@ -144,7 +177,9 @@ ECO level it applies the patches in `eco/` to a copy of the RTL and the
 testbench (`make eco-sources`), runs `signoff run signoff/lira_eco1.toml
 --only lock,design,bench,mutants,coverage` on that copy, synthesizes it
 (`make eco-synth`) and runs the ECO level's `signoff run --early` on that
-netlist. The two levels' function checks and the flow run side by side.
+netlist. The two levels' function checks and the flow run side by side. A
+dry run on a clean clone with an empty HOME took 34 minutes on a machine
+that was also running a sign-off, over the 20 minutes that CI aims at.
 
 `make signoff` builds every stage to GDS and the hand-off views (`make
 views`), then runs the scan shift simulation (`make scan-shift`), the
