@@ -450,7 +450,7 @@ document alone, by working each case below by hand.
      - medium
      - The cone step compares by function, with a SAT sweep of both
        netlists in one miter, because leaving buffers and inverters out was
-       not enough (35,773 of 38,985 unchanged cones differ cell for cell in
+       not enough (35,817 of 38,985 unchanged cones differ cell for cell in
        run 22). It printed 17 changed endpoints and 65 new registers, the
        plan's numbers.
      - the logic step's list in the ECO's run record; equivalence of the ECO

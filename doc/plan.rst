@@ -1276,7 +1276,7 @@ block's limits.
 #. The cone step compares the two synthesized netlists endpoint by
    endpoint (register, clock gate and macro inputs, and output ports). The
    comparison is by function, not by structure: synthesis of the patched
-   RTL maps most unchanged logic differently (run 22: 35,773 of 38,985
+   RTL maps most unchanged logic differently (run 22: 35,817 of 38,985
    shared endpoints differ cell for cell), so both netlists' logic goes into
    one miter over the shared register outputs, ports and macro pins, and a
    SAT sweep proves which endpoints are equal. An endpoint left undecided
