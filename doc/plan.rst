@@ -1244,6 +1244,11 @@ else reads are swept. Every other register keeps its cone, since the
 configuration, status, errors and the upper 16 bits of ``prdata`` (0 at
 0x028 as before) do not change.
 
+Run 22 measured the change. The cone step found exactly these 17 changed
+endpoints and 65 new registers, the logic step copied 330 gates, created the
+65 flops and swept 46 gates of the old read mux, and hold repair added no
+buffer, so 395 cells were added against the estimate of about 680.
+
 Crossing
 ~~~~~~~~
 

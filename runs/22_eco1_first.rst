@@ -38,9 +38,8 @@ differently. A comparison by structure is therefore useless::
     eco cones: 17 changed endpoints, 65 new registers, 0 registers dropped, 330 cells to copy, 155 leaves
 
 The SAT sweep of the two netlists' logic found exactly the plan's 17
-changed endpoints and 65 new registers. The logic step copied 330 cells,
-the 65 flops as scan flops among them, and swept 46 gates of the old read
-mux. Placement moved no cell of the release (largest step of a new cell
+changed endpoints and 65 new registers. The logic step copied 330 gates,
+created the 65 flops as scan flops and swept 46 gates of the old read mux. Placement moved no cell of the release (largest step of a new cell
 from its first place 7.8 um). The 49 new ``clk`` flops joined chain 0
 (2,381 to 2,430 flops) and the 16 new ``pclk`` flops chain 15 (139 to 155),
 the bits of ``captured`` and ``destination_value`` each next to an old bit of
