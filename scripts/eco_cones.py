@@ -53,6 +53,7 @@ class Netlist:
         self.cells = {}
         self.driver = {}
         self.blocks = blocks
+        self.kept = set()
         for statement in body.split(";"):
             declaration = DECLARATION.match(statement)
             if declaration:
@@ -102,7 +103,7 @@ class Netlist:
         kind = self.kind(cell)
         if kind == "tie":
             return ("const", "1" if self.cells[cell][0].startswith("TIEHI") else "0")
-        if kind in ("sequential", "macro"):
+        if kind in ("sequential", "macro") or cell in self.kept:
             return ("pin", cell, pin)
         return None
 
@@ -268,6 +269,13 @@ def main():
     directions, blocks = read_directions(args.lef)
     old = Netlist(args.old, directions, blocks)
     new = Netlist(args.new, directions, blocks)
+    # Cells that the RTL instantiates by name (the reset synchronizers' gates)
+    # are in both netlists and in the layout under that name, so a cone stops
+    # at them rather than copying them.
+    named = {name for name in old.cells if not re.match(r"^_\d+_$", name) and old.kind(name) == "logic"}
+    old.kept = new.kept = named & {name for name in new.cells if new.kind(name) == "logic"}
+    print("eco cones: %d cells instantiated by name taken as leaves" % len(old.kept))
+
     if old.inputs != new.inputs or old.outputs != new.outputs:
         raise SystemExit("eco cones: the patch changes the top ports, which the ECO does not handle")
 
