@@ -26,7 +26,7 @@ A release is named by its commit. `git checkout <commit>` followed by
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.3 | (not yet released) | 22 (`runs/22_eco1_first.rst`) | `lira_eco1` not signed off: one electrical item failed in run 22 | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
+| 1.3 | (not yet released) | 22, 23 (`runs/22_eco1_first.rst`, `runs/23_eco1_ports.rst`) | `lira_eco1` not signed off: one electrical item failed in each run | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
 | 1.2 | `0297b67` | 21 (`runs/21_release.rst`) | **SIGNOFF PASS** | a clock gate at each SRAM clock pin, which took the workload power from 155.0 to 117.3 mW; SDC views that read without the sign-off procedures; the pictures redrawn by the sign-off run |
 | 1.1 | `28b7eae` | 18 (`runs/18_regfile_grid.rst`) | **SIGNOFF PASS** | denser power straps over the register files (VDD drop 2.26% to 1.83%); a restart case with a reload of A = 255 |
 | 1.0 | `3852212` | 14 (`runs/14_release.rst`) | not signed off | the dirty-region restart (command 3 and its reload); the run failed the slew at 102 scan-enable pins and lost its report when the machine ran out of memory |
@@ -89,7 +89,7 @@ a release:
 | Nets rerouted | at most 1,500 | 599 | `signoff` frozen and goals |
 | Ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but for the 46 swept gates and 65 new flops | unchanged | `signoff` frozen |
 | Power, workload, typical corner | at most 124 mW | 117.3 mW | `signoff` power and goals |
-| Every other limit of the block | as for `lira` | all passed but the port buffers of 14 APB inputs (open) | `signoff`, `make eco-checks` |
+| Every other limit of the block | as for `lira` | run 22: all but the port buffers of 14 APB inputs; run 23: all judged so far but the slew at one copied reset gate (open) | `signoff`, `make eco-checks` |
 
 ## Status
 
@@ -105,9 +105,12 @@ added against the ECO's bound of 700, 46 swept, none of release 1.2's cells
 moved, 599 nets rerouted against 1,500, the ECO's netlist proved equal to
 the patched RTL, the power 117.3 mW as in release 1.2, and every project
 check passed on the ECO's database. Sign-off at `lira_eco1` failed one item,
-14 APB inputs that the copied gates read without their input buffer. The
-fix is in the logic step, and the ECO level is not signed off until a run
-passes. The release run of 1.3, `make signoff` on a clean checkout with both
+14 APB inputs that the copied gates read without their input buffer. Run 23
+cleared it and failed the slew at one pin, 321.9 ps against 320, of a copy
+of the core reset's bypass gate (`runs/23_eco1_ports.rst`). The cone step
+now leaves the reset synchronizers' named gates in place, and the ECO built
+with that fix is proved equal to the patched RTL, but its sign-off run has
+not been made, so the ECO level is not signed off. The release run of 1.3, `make signoff` on a clean checkout with both
 levels, has not been made yet.
 
 The RTL, the reference model, the testbench, the constraints, the flow to
