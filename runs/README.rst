@@ -33,6 +33,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``21_release``                  3      GDS, sign-off     +46.2     0         +7.7  3         0    187,292  29,476
 ``22_eco1_first``               3      ECO, sign-off     +46.2     0         +6.7  --        0    187,641  29,524
 ``23_eco1_ports``               3      ECO, sign-off     +46.2     0         +7.0  --        0    187,641  29,524
+``24_eco1_reset_gates``         3      ECO, sign-off     +46.2     0         +6.0  --        0    187,629  29,523
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -50,7 +51,8 @@ recorded for the first functional ECO (``lira_eco1``), against which later
 runs are held. Run 22 is the ECO's first run on release 1.2's database; its
 routing step is incremental, so it has no overflow of its own, and it failed
 one sign-off item, an input port read without its buffer. Run 23 cleared it
-and failed the slew at one pin of a copied reset gate. The mutant tests of the review
+and failed the slew at one pin of a copied reset gate. Run 24 left the reset
+gates in place and passed the part of sign-off that it ran. The mutant tests of the review
 case are recorded in ``13_mutant_tests.rst``. Run 19 was a trial that stopped
 after the global route and its repair, whose timing it gives, and was
 dropped. Run 20 took the change of the SRAM clock gates to GDS and ran the

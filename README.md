@@ -26,7 +26,7 @@ A release is named by its commit. `git checkout <commit>` followed by
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.3 | (not yet released) | 22, 23 (`runs/22_eco1_first.rst`, `runs/23_eco1_ports.rst`) | `lira_eco1` not signed off: one electrical item failed in each run | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
+| 1.3 | (not yet released) | 22 to 24 (`runs/22_eco1_first.rst` to `runs/24_eco1_reset_gates.rst`) | `lira_eco1` not signed off: no full sign-off run of the last ECO database yet | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
 | 1.2 | `0297b67` | 21 (`runs/21_release.rst`) | **SIGNOFF PASS** | a clock gate at each SRAM clock pin, which took the workload power from 155.0 to 117.3 mW; SDC views that read without the sign-off procedures; the pictures redrawn by the sign-off run |
 | 1.1 | `28b7eae` | 18 (`runs/18_regfile_grid.rst`) | **SIGNOFF PASS** | denser power straps over the register files (VDD drop 2.26% to 1.83%); a restart case with a reload of A = 255 |
 | 1.0 | `3852212` | 14 (`runs/14_release.rst`) | not signed off | the dirty-region restart (command 3 and its reload); the run failed the slew at 102 scan-enable pins and lost its report when the machine ran out of memory |
@@ -79,17 +79,17 @@ power, and are estimates.
 | Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | run 21 |
 
 The first functional ECO (`lira_eco1`) has targets of its own, derived in
-`doc/plan.rst` (First functional ECO). Its figures are from run 22, not yet
+`doc/plan.rst` (First functional ECO). Its figures are from run 24, not yet
 a release:
 
-| ECO target | Limit | Run 22 | Check |
+| ECO target | Limit | Run 24 | Check |
 |---|---|---|---|
-| Cells added | at most 700 | 395 (65 flops, 330 gates, no hold buffer) | `signoff` frozen and goals |
+| Cells added | at most 700 | 383 (65 flops, 318 gates, no hold buffer) | `signoff` frozen and goals |
 | Cells moved | 0 | 0 | `signoff` frozen and goals |
-| Nets rerouted | at most 1,500 | 599 | `signoff` frozen and goals |
+| Nets rerouted | at most 1,500 | 711 | `signoff` frozen and goals |
 | Ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but for the 46 swept gates and 65 new flops | unchanged | `signoff` frozen |
-| Power, workload, typical corner | at most 124 mW | 117.3 mW | `signoff` power and goals |
-| Every other limit of the block | as for `lira` | run 22: all but the port buffers of 14 APB inputs; run 23: all judged so far but the slew at one copied reset gate (open) | `signoff`, `make eco-checks` |
+| Power, workload, typical corner | at most 124 mW | 117.3 mW in run 23 (not run on run 24's database) | `signoff` power and goals |
+| Every other limit of the block | as for `lira` | run 23: all but the slew at one copied reset gate; run 24: electrical, slack (hold +6.0 ps at FF), frozen, structure and equivalence pass, the rest not run; skew 54.3 ps and insertion 326.3 ps at the slow corner | `signoff`, `make eco-checks` |
 
 ## Status
 
@@ -107,10 +107,13 @@ the patched RTL, the power 117.3 mW as in release 1.2, and every project
 check passed on the ECO's database. Sign-off at `lira_eco1` failed one item,
 14 APB inputs that the copied gates read without their input buffer. Run 23
 cleared it and failed the slew at one pin, 321.9 ps against 320, of a copy
-of the core reset's bypass gate (`runs/23_eco1_ports.rst`). The cone step
-now leaves the reset synchronizers' named gates in place, and the ECO built
-with that fix is proved equal to the patched RTL, but its sign-off run has
-not been made, so the ECO level is not signed off. The release run of 1.3, `make signoff` on a clean checkout with both
+of the core reset's bypass gate (`runs/23_eco1_ports.rst`); its other 28
+checks passed. Run 24 leaves the reset synchronizers' named gates in place:
+383 cells added, 711 nets rerouted, the netlist proved equal to the patched
+RTL, every project check passed, and the sign-off checks that it ran
+(electrical, slack, frozen, structure, equivalence) passed
+(`runs/24_eco1_reset_gates.rst`). The ECO level is not signed off until a
+full sign-off run passes. The release run of 1.3, `make signoff` on a clean checkout with both
 levels, has not been made yet.
 
 The RTL, the reference model, the testbench, the constraints, the flow to
