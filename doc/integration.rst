@@ -284,7 +284,20 @@ existing scan chains, chain 0 (now 2,430 flops) and the ``pclk`` chain 15
 and their ports stay as they were.
 
 The hand-off views of release 1.3 are written from the ECO's database into
-``build/eco1/views``.
+``build/eco1/views``. The new flops hang on leaves of the existing clock
+tree, so the clock figures move a little. The mean insertion delays, by which
+the core clocks its registers at the ports, change by at most 1.1 ps. The
+latest arrival and the skew grow by 8 to 10 ps, because the latest register
+is now a new sequencer flop at the end of a leaf wire. Release 1.3's figures,
+from the release run (run 25), are:
+
+=======  ==========================  ==========================  ===============  ===========
+Corner   ``clk`` mean insertion      ``pclk`` mean insertion     ``clk`` latest   ``clk`` skew
+=======  ==========================  ==========================  ===============  ===========
+slow     273.1 ps                    118.6 ps                    326.3 ps         54.3 ps
+typical  213.3 ps                    96.9 ps                     256.0 ps         45.5 ps
+fast     182.1 ps                    85.8 ps                     219.3 ps         41.4 ps
+=======  ==========================  ==========================  ===============  ===========
 
 Hand-off views
 --------------

@@ -12,12 +12,13 @@ clock, an APB port on its own 100 MHz clock, and 15 SRAM macros. `LANES` is 3.
 
 ![Routed layout](doc/layout.png)
 
-The routed design of release 1.2 (commit `0297b67`, run 21): the line buffer
-and both source banks along the north edge, the checkpoint stack at the
-north-east corner, the output FIFO above the residual pins, and every data
-port on the south edge. `doc/placement_units.png` shows the same database
-with its cells coloured by unit. Both pictures are redrawn by every
-`make signoff`.
+The routed design of release 1.2 (commit `0297b67`, run 21, drawn the same
+by run 25): the line buffer and both source banks along the north edge, the
+checkpoint stack at the north-east corner, the output FIFO above the
+residual pins, and every data port on the south edge. Release 1.3 adds 383
+cells to this database and moves none, which the picture does not show at
+this scale. `doc/placement_units.png` shows the same database with its cells
+coloured by unit. Both pictures are redrawn by every `make signoff`.
 
 ## Releases
 
@@ -26,21 +27,28 @@ A release is named by its commit. `git checkout <commit>` followed by
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.3 | (not yet released) | 22 to 24 (`runs/22_eco1_first.rst` to `runs/24_eco1_reset_gates.rst`) | `lira_eco1` not signed off: no full sign-off run of the last ECO database yet | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
+| 1.3 | `0e3a8b8` | 25 (`runs/25_release_1_3.rst`; the ECO built in runs 22 to 24) | **SIGNOFF PASS** at `lira` and at `lira_eco1` | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
 | 1.2 | `0297b67` | 21 (`runs/21_release.rst`) | **SIGNOFF PASS** | a clock gate at each SRAM clock pin, which took the workload power from 155.0 to 117.3 mW; SDC views that read without the sign-off procedures; the pictures redrawn by the sign-off run |
 | 1.1 | `28b7eae` | 18 (`runs/18_regfile_grid.rst`) | **SIGNOFF PASS** | denser power straps over the register files (VDD drop 2.26% to 1.83%); a restart case with a reload of A = 255 |
 | 1.0 | `3852212` | 14 (`runs/14_release.rst`) | not signed off | the dirty-region restart (command 3 and its reload); the run failed the slew at 102 scan-enable pins and lost its report when the machine ran out of memory |
 
-Release 1.2 ran `make signoff THREADS=8 SIGNOFF_RUN_CORES=10
-SIGNOFF_FLAGS=--record` on a clean checkout of its commit with the locked
-limits beside it. It rebuilt every stage to GDS and the hand-off views,
-passed the project's own checks (scan shift, four-state reset, floorplan,
-targets, views) and ended with `SIGNOFF PASS lira`. The hand-off views come
-from that run's routed database.
+Releases 1.2 and 1.3 each ran `make signoff THREADS=8 SIGNOFF_RUN_CORES=10
+SIGNOFF_FLAGS=--record` on a clean checkout of their commit with the locked
+limits beside it. Release 1.3's run rebuilt release 1.2's database to GDS
+from the frozen RTL and scripts, repeating run 21 exactly, then built the
+ECO on it (`make eco`). It passed the project's own checks (scan shift,
+four-state reset, floorplan, targets, views) on both databases and ended
+with `SIGNOFF PASS lira` and `SIGNOFF PASS lira_eco1`. Release 1.3's hand-off
+views come from the ECO's database (`build/eco1/views`), and release 1.2's
+from the block's (`build/views`). Release 1.2 stays buildable from its own
+commit.
 
 ## Targets and results
 
-Figures are from run 21 on commit `0297b67`. Timing is at the slow corner
+The table below gives release 1.2's database, as run 21 on commit `0297b67`
+measured it; run 25 on commit `0e3a8b8` rebuilt that database and measured
+the same figures. The ECO's database, which is release 1.3, follows in the
+next table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV unless stated. Every figure through an SRAM,
 the power and the IR drop rest on the SRAMs' typical-only views and stated
 power, and are estimates.
@@ -76,50 +84,54 @@ power, and are estimates.
 | Global routing | no overflow before detailed routing | **3 tracks** over derated capacity at the first route, 3 after repair, all with free tracks (open) | route stage |
 | Size | 167,000 cells planned, 334,000 in the limits (twice the plan), at most 501,000 in the check | 169,950, buffers and ties aside | `signoff` size |
 | Die area (goal) | at most 87,730 um2 | 87,728 um2 | `signoff` goals |
-| Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | run 21 |
+| Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | runs 21 and 25 |
 
-The first functional ECO (`lira_eco1`) has targets of its own, derived in
-`doc/plan.rst` (First functional ECO). Its figures are from run 24, not yet
-a release:
+Release 1.3 is the ECO's database (`lira_eco1`). Its own targets are
+derived in `doc/plan.rst` (First functional ECO), and every other limit is
+that of the block. Its figures are from run 25 on commit `0e3a8b8`:
 
-| ECO target | Limit | Run 24 | Check |
+| ECO target | Limit | Run 25 | Check |
 |---|---|---|---|
 | Cells added | at most 700 | 383 (65 flops, 318 gates, no hold buffer) | `signoff` frozen and goals |
-| Cells moved | 0 | 0 | `signoff` frozen and goals |
+| Cells moved | 0 | 0 (46 removed, none resized) | `signoff` frozen and goals |
 | Nets rerouted | at most 1,500 | 711 | `signoff` frozen and goals |
 | Ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but for the 46 swept gates and 65 new flops | unchanged | `signoff` frozen |
-| Power, workload, typical corner | at most 124 mW | 117.3 mW in run 23 (not run on run 24's database) | `signoff` power and goals |
-| Every other limit of the block | as for `lira` | run 23: all but the slew at one copied reset gate; run 24: electrical, slack (hold +6.0 ps at FF), frozen, structure and equivalence pass, the rest not run; skew 54.3 ps and insertion 326.3 ps at the slow corner | `signoff`, `make eco-checks` |
+| Power, workload, typical corner | at most 124 mW | 117.3 mW | `signoff` power and goals |
+| Setup, slow corner; hold at every corner | not negative | +57.2 ps in func, +877.9 ps in shift; hold +6.0 ps (fast), +13.0 ps (typical), +22.4 ps (slow) | `signoff` slack |
+| Slew; clock slew | 320 ps; 60 ps | 286.8 ps at a copied gate; 39.6 ps at a new flop | `signoff` electrical and clocks |
+| Skew; insertion delay | 80 ps; at most 350 ps | 54.3 ps and 326.3 ps slow, 41.4 ps and 219.3 ps fast | `make check-targets` |
+| SRAM clock pins ahead; SRAM clock edge | 30 to 40 ps; at most 60 ps | 30.1 to 38.2 ps; 31.5 ps slow, 16.6 ps fast | `make check-targets` |
+| Hold buffers; SLVT share | under 10% of area; at most 25% | 0.49%; 2.8% | `make check-targets` |
+| Static IR drop | 2.5% per rail | VDD 1.18%, VSS 1.03% | `signoff` ir |
+| Scan; reset; floorplan; hand-off views | as for the block | 16 chains flush (chain 0 2,430 flops, chain 15 155); no control output unknown; pass; LEF pins and order unchanged, models and SDC views match the ECO's database | `make eco-checks` |
+| Equivalence to the patched RTL | proved | proved (`make eco`, and `signoff` equiv) | `make eco`, `signoff` |
+| Function, coverage, mutants | as for the block | bench 16 of 16, gate level 24 of 24; 99.6% lines, 99.4% branches; 97% and 95% | `signoff` |
+| DRC, LVS, routing, crossings, structure, constraints | pass | pass | `signoff` |
+| Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** | run 25 |
 
 ## Status
 
-Release 1.3 is under way as the block's first functional ECO. Release 1.2
-stays frozen: its RTL and flow scripts are unchanged and `make` rebuilds its
+Release 1.3 is signed off at both levels. It is the block's first
+functional ECO, made on release 1.2's routed database: the read-only
+register `CU_INTERVAL_MAX` at 0x028 and ID revision 1. Release 1.2 stays
+frozen: its RTL and flow scripts are unchanged and `make` rebuilds its
 database. The change is specified in `doc/interface.rst` (CU interval
 register) and `doc/plan.rst` (First functional ECO), reviewed before its
 patch (`doc/design_review.rst`, E1 to E8), and made by the patches in `eco/`
 on a copy of the RTL and the testbench and by the ECO stages
 `flow/eco1_*.tcl` on release 1.2's routed database, with the sign-off level
-`lira_eco1` (`signoff/lira_eco1.toml`). Run 22 took it to GDS: 395 cells
-added against the ECO's bound of 700, 46 swept, none of release 1.2's cells
-moved, 599 nets rerouted against 1,500, the ECO's netlist proved equal to
-the patched RTL, the power 117.3 mW as in release 1.2, and every project
-check passed on the ECO's database. Sign-off at `lira_eco1` failed one item,
-14 APB inputs that the copied gates read without their input buffer. Run 23
-cleared it and failed the slew at one pin, 321.9 ps against 320, of a copy
-of the core reset's bypass gate (`runs/23_eco1_ports.rst`); its other 28
-checks passed. Run 24 leaves the reset synchronizers' named gates in place:
-383 cells added, 711 nets rerouted, the netlist proved equal to the patched
-RTL, every project check passed, and the sign-off checks that it ran
-(electrical, slack, frozen, structure, equivalence) passed
-(`runs/24_eco1_reset_gates.rst`). The ECO level is not signed off until a
-full sign-off run passes. The release run of 1.3, `make signoff` on a clean checkout with both
-levels, has not been made yet.
+`lira_eco1` (`signoff/lira_eco1.toml`). Runs 22 to 24 built it: run 22
+failed one sign-off item (14 APB inputs read without their input buffer),
+run 23 a slew at one copied reset gate, and run 24 left the reset
+synchronizers' gates in place. Run 25, the release run, passed every
+project check on both databases and ended with SIGNOFF PASS at `lira` and
+at `lira_eco1` (`runs/25_release_1_3.rst`). `doc/integration.rst`
+(Revision 1) gives what changed for the integrator.
 
 The RTL, the reference model, the testbench, the constraints, the flow to
-GDS and the hand-off views are in place, and `make signoff` rebuilds them
-from a clean checkout. Release 1.2 is signed off. Two RTL changes have been
-made since freeze, each specified and reviewed before its RTL
+GDS, the ECO and the hand-off views are in place, and `make signoff`
+rebuilds them from a clean checkout. Two RTL changes were made before the
+freeze of release 1.2, each specified and reviewed before its RTL
 (`doc/design_review.rst`): command 3 with its reload of the neighbours for a
 dirty-region restart (L1 and R14 to R21), and the clock gates at the SRAM
 clock pins (R22 to R24), whose reason is the power breakdown of run 18 in
@@ -127,16 +139,27 @@ clock pins (R22 to R24), whose reason is the power breakdown of run 18 in
 
 Open, listed in `signoff/pending` with its figure and cause:
 
-* Global routing ends a few tracks over the router's derated capacity, all
-  with free tracks, and detailed routing finishes with no fault. Three
-  changes of placement and routing reserve took it from 65 tracks to 2 or 3,
-  a zero reserve over the macros and a source macro turned to face its
-  readers were tried and dropped (`runs/12_overflow.rst`,
-  `runs/17_signoff.rst`, `runs/19_bank_orientation.rst`).
+* Global routing of release 1.2's database ends a few tracks over the
+  router's derated capacity, all with free tracks, and detailed routing
+  finishes with no fault. Three changes of placement and routing reserve
+  took it from 65 tracks to 2 or 3, a zero reserve over the macros and a
+  source macro turned to face its readers were tried and dropped
+  (`runs/12_overflow.rst`, `runs/17_signoff.rst`,
+  `runs/19_bank_orientation.rst`). The ECO routes incrementally on that
+  database and adds none.
 
-Two mutants survive the bench in run 21's sample, both argued in
-`runs/13_mutant_tests.rst`. The bench and its cases are locked for this
-release, so no test was added for them.
+Known weaknesses, none of them a sign-off miss:
+
+* Two mutants survive the bench in each level's sample, both argued in
+  `runs/13_mutant_tests.rst`. The bench and its cases are locked, and the
+  ECO's bench patch adds no test for them.
+* The ECO's new flops hang on the leaf of their nearest chain neighbour, so
+  the latest clock arrival (326.3 ps) and the skew (54.3 ps) at the slow
+  corner are 7.6 ps above release 1.2's. A choice of leaf by wire length was
+  not tried.
+* The patched bench's runs take 43 s in all, over the 40 s beyond which the
+  sign-off command notes that its gate-level and mutant runs slow down.
+* CI takes longer than the 20 minutes that it aims at (see below).
 
 The outline (390.96 x 217.62 um of core, 395.28 x 221.94 um of die) is
 frozen with the RTL; `doc/plan.rst` (RTL freeze) says what a later change
