@@ -150,7 +150,7 @@ ECO_RTL = $(ECO)/rtl/lira_pkg.sv $(filter-out $(ECO)/rtl/lira_pkg.sv,$(sort $(wi
 ECO_LEFS := $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(foreach master,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
 
-.PHONY: eco eco-sources eco-synth eco-equivalence eco-scan-shift eco-frozen-except eco-checks ci-eco
+.PHONY: eco eco-sources eco-synth eco-equivalence eco-scan-shift eco-frozen-except eco-checks ci-eco ci-eco-function ci-eco-early
 
 eco: eco-sources $(ECO_FINAL)/lira.gds eco-equivalence eco-scan-shift eco-frozen-except
 	@cat $(ECO)/figures.txt
@@ -623,14 +623,19 @@ ci-flow: place
 	$(MAKE) early
 
 # The ECO level's function checks on the patched copy, and its constraints on
-# the patched synthesis
-ci-eco: eco-synth
+# the patched synthesis. The function checks need only the patched sources, so
+# they start without waiting for the synthesis.
+ci-eco-function: eco-sources
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco1
+
+ci-eco-early: eco-synth
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco1_early
+
+ci-eco: ci-eco-function ci-eco-early
 
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) -j 3 --output-sync=target ci-function ci-flow ci-eco
+	$(MAKE) -j 4 --output-sync=target ci-function ci-flow ci-eco-function ci-eco-early
 
 clean:
 	rm -rf $(FLOW) $(BUILD)/signoff/early
