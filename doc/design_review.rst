@@ -509,3 +509,67 @@ The widened crossing has no hold check by design. Ports, pins, outline, clock
 tree and the M8 and M9 grid fit a change that needs no pin. The flop, cone
 and bound arithmetic adds up, and the 10-cycle lag holds, since the oldest
 value read is about 8 ``pclk`` cycles old with the registered ``prdata``.
+
+Review of the right-edge copy
+-----------------------------
+
+The change that copies a CTU into the line buffer before its last CU was
+checked against the requirements, the plan and the interface document alone,
+by working the cases below by hand. The text under review copied every CTU
+once its top row had been read and moved the choice of the corner register
+to that early copy. The design keeps the corner rule of release 1.2 and
+copies early only at the right edge of the picture (see Memories in the
+plan), which is where a CTU can wait for the copy in raster order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E9
+     - At 3840 x 2160 CTU (59, 32) makes the last copy before the bottom
+       row and leaves x = 3839 of row 2047 in the corner register. CTU
+       (1, 33) follows (0, 33), which makes no copy, so a rule that links
+       every CTU to the register after a CTU of its own row gives it that
+       sample instead of x = 63 of row 2111, and so on along the whole
+       bottom row.
+     - high
+     - A CTU takes its corner from the register only after a CTU of its own
+       row outside the bottom row, or after its own reload, as in release
+       1.2. Every other CTU reads the corner from the line buffer.
+     - testbench edges run (48-line bottom row)
+   * - E10
+     - Pictures 64 x 64 sent back to back: each CTU has the ``ctu_x`` of the
+       one before, so it is taken to lie below it and waits for a copy that
+       a bottom-row CTU never makes, which brings back the long interval at
+       the start of each picture.
+     - medium
+     - No CTU waits after a bottom-row CTU, as in release 1.2; the plan now
+       states the rule.
+     - plan text only; the rule is that of release 1.2, and no run sends
+       two pictures in one segment
+   * - E11
+     - The plan never stated when a CTU waits for the copy of the CTU before
+       it, said in three places that the copy follows the last residual
+       read, and did not say what sets and clears the flag that records an
+       early copy.
+     - low
+     - Memories states the waiting rule and both copy times, Reference
+       builder points to it, and the ECO section lists ``copy_made`` and
+       when it changes (set by the early copy, cleared when the CTU is done,
+       by a disable and by the core reset).
+     - text only
+   * - E12
+     - The copy holds the line buffer and the CTU's bank for five cycles.
+       Early, the hold falls on the residual reader in the middle of a CTU,
+       on a CU with up to 54 reads, where the interface promises each CU's
+       last residual word within 180 cycles of its decision.
+     - medium
+     - None to the design: the hold is five cycles once per right-edge CTU,
+       and the bound is checked in every run.
+     - testbench residual latency check in every run, and the noise run's
+       narrow case, in which every CTU lies at the right edge

@@ -355,9 +355,10 @@ lane bus runs at most 6 CUs ahead of the residual reader, since the closest
 pair of CUs where a cx = 7 CU rewrites rows that a cx = 0 CU still needs is 7
 CUs apart. CU (7, 3) rewrites row 31 before CU (0, 4) takes it as its
 above-left corner, so row 31 is saved first. The line-buffer copy of a CTU's
-row 63 runs after its last residual read and before its bank is released. It
-saves the sample at x = 64(n + 1) - 1 of the row above, which the next CTU
-needs as its above-left corner, and writes that word last.
+row 63 runs before its bank is released, after its last residual read or, at
+the right edge of the picture, once its top row has been read (see
+Memories). It saves the sample at x = 64(n + 1) - 1 of the row above, which
+the next CTU needs as its above-left corner, and writes that word last.
 
 Reload
 ~~~~~~
@@ -647,6 +648,26 @@ released, and as a whole by a reload (see Reload). CTUs in the bottom row are no
 under CTU n, and with it the sample at x = 64n + 63 that CTU n + 1 still needs
 as its above-left reference. The copy therefore saves that one sample per
 component in a register first and rewrites that word last.
+
+A CTU that lies right below or below-left of the CTU sent just before it
+(the same ``ctu_x`` or one less, after a CTU outside the bottom row) reads in
+its top row the words that the earlier CTU's copy writes, so the lane readers
+take none of its CUs until that copy is made. In raster order this happens
+only at the start of a row in a picture one or two CTUs wide, where the CTU
+before is the last of its row. Such a CTU is therefore copied as soon as the
+residual reader has read one of its CUs at z = 21 or later. Every CU of a
+CTU's top row lies at z = 21 or below, so both readers are past every read of
+the old words by then, and no CTU to the right still needs the old corner.
+The next row's first CU then overlaps the tail of the CTU above it, as any
+other CU does. For example, in a picture 64 samples wide the lane readers
+can start CTU (0, 1) once the residual reader has finished 58 of the 64 CUs of
+CTU (0, 0), and the copy was made after the 22nd. The CTU is done, and its bank released, after its last residual
+read, with no second copy.
+
+Every other CTU is copied after its last residual read, because the CTU to
+its right may take its above-left corner straight from word 4n + 3: its lane
+readers can reach its first CU while the CTU before it still has up to six
+CUs to read, and they then read the word before the copy has rewritten it.
 
 The set is spread over K0 to K3, a quarter in each (see Context set), so every
 macro takes part in every save and restore. The upper 142 bits of each word
@@ -1189,13 +1210,16 @@ Crossings between ``clk`` and ``pclk`` are bounded by a maximum delay of
 pins into their synchronizers. LIRA is one flat level, so timing across a
 hierarchy has nothing to check here.
 
-First functional ECO: CU interval register
-------------------------------------------
+First functional ECO: CU interval register and right-edge copy
+---------------------------------------------------------------
 
 Release 1.2 is the frozen design. Its RTL and flow scripts stay as they are,
-so that make rebuilds its routed database, and the change below is made as an
-ECO on that database. Software gets a register that shows the CU rate that
-the block has sustained, which until now was seen only in simulation.
+so that make rebuilds its routed database, and the two changes below are made
+as one ECO on that database. Software gets a register that shows the CU rate
+that the block has sustained, which release 1.2 showed only in simulation.
+The reference builder copies the last CTU of a row into the line buffer as
+soon as its top row has been read (see Memories), so that in pictures one or
+two CTUs wide the first CU of a row no longer waits for the whole CTU above.
 
 Change
 ~~~~~~
@@ -1268,6 +1292,39 @@ behaviour of the pair is that of ``CU_COUNT``. The crossing stays a
 qualified crossing of the sign-off configuration, from the same
 ``captured`` register name.
 
+Right-edge copy
+~~~~~~~~~~~~~~~
+
+Release 1.2 copies every CTU into the line buffer after its last CU, and a
+CTU that waits for that copy starts only when the CTU before it is done. The
+ECO copies a CTU at the right edge of the picture once the residual reader
+has completed one of its CUs at z = 21 or later, and a waiting CTU starts as
+soon as the copy is made (see Memories). The copy's five steps drive the line
+buffer and the source bank exactly as before, so the cones of the SRAM
+inputs do not change.
+
+=====================================================  =====  =================================================
+Registers (``u_ref_builder``)                          Flops  Change
+=====================================================  =====  =================================================
+``row_end``                                            1      new: the residual reader's CTU is the last of its
+                                                              row
+``copy_made``                                          1      new: set when that CTU makes its copy early,
+                                                              cleared when it is done, at a disable and at
+                                                              the core reset
+``finish_waiting``                                     1      new: its last CU is read and its copy still runs
+``copy_active``, ``copy_step[2:0]``                    4      the copy also starts at z = 21 or later
+``copy_ctu_x[5:0]``, ``copy_bank``                     7      taken when the copy starts
+``done_count[1:0]``, ``ctu_done``                      3      done at the last CU once the copy is made
+``entry_link_wait[7:0]``                               8      cleared once the CTU before has made its copy
+=====================================================  =====  =================================================
+
+That is 3 new flops and 22 registers whose cones change. The residual reader
+passes on the z-index of the CU that it completes, and the sequencer the
+picture width in CUs, both from registers that exist already. The waiting CTU
+is released by clearing the flag of its queued CUs rather than by a new term
+in the lane readers' start condition, because that condition drives the load
+enable of about 300 reader flops, whose cones the ECO would then copy whole.
+
 ECO flow
 ~~~~~~~~
 
@@ -1336,14 +1393,15 @@ comparison leaves filler cells out. No start cell may move.
 =================  =====  ================================================
 Figure             Bound  Reason
 =================  =====  ================================================
-``cells_added``    700    65 flops, about 150 gates of new logic, up to
-                          about 400 gates of copied cones, and at most one
-                          hold buffer for each new flop, about 680 in all
+``cells_added``    700    68 flops, the copied cones (537 gates in run 26:
+                          about 320 for the register and its read mux,
+                          about 220 for the copy control), and at most one
+                          hold buffer for each new flop, 673 in all
 ``cells_moved``    0      unchanged cells are locked through legalization
 ``nets_rerouted``  1,500  the nets of the added cells (700), the nets that
                           gain a pin at the cone leaves, clock leaves, scan
-                          and ``scan_en`` (about 200), the nets that lose a
-                          pin to a swept gate (about 300), and about 300 for
+                          and ``scan_en`` (about 250), the nets that lose a
+                          pin to a swept gate (about 300), and about 250 for
                           the neighbours that the detailed router repairs
 ``power_mw``       124    the block's power goal of release 1.2, on the
                           same workload run; the run record also compares

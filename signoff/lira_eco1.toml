@@ -15,6 +15,17 @@ layers = ["M8", "M9"]
 # swept gates (removed) and new flops (added clock-tree sinks), written by
 # scripts/frozen_except.py from the ECO's logic step
 except = [
+    "_181226_",
+    "_181227_",
+    "_196316_",
+    "_196317_",
+    "_196318_",
+    "_196319_",
+    "_196320_",
+    "_196321_",
+    "_196322_",
+    "_196323_",
+    "_196856_",
     "_210419_",
     "_210420_",
     "_210421_",
@@ -57,10 +68,61 @@ except = [
     "_210527_",
     "_210528_",
     "_210599_",
+    "_211356_",
+    "_211357_",
+    "_211944_",
+    "_212166_",
+    "_212167_",
+    "_212168_",
     "_238783_",
     "_238784_",
     "_238785_",
     "_238786_",
+    "_239337_",
+    "_239338_",
+    "_239339_",
+    "_239340_",
+    "_239341_",
+    "_239342_",
+    "_239343_",
+    "_239344_",
+    "_241873_",
+    "_241874_",
+    "_241875_",
+    "_241876_",
+    "_241877_",
+    "_241878_",
+    "_241879_",
+    "_241880_",
+    "_241881_",
+    "_241882_",
+    "_241883_",
+    "_241884_",
+    "_241885_",
+    "_241886_",
+    "_241911_",
+    "_241912_",
+    "_241913_",
+    "_260610_",
+    "_260611_",
+    "_261060_",
+    "_261061_",
+    "_261319_",
+    "_277164_",
+    "_277165_",
+    "_277264_",
+    "_277265_",
+    "_277283_",
+    "rebuffer383",
+    "rebuffer4761",
+    "rebuffer4762",
+    "rebuffer4763",
+    "rebuffer4764",
+    "rebuffer4765",
+    "rebuffer4766",
+    "rebuffer4767",
+    "rebuffer4768",
+    "rebuffer4769",
     "u_cdc.u_decision_count.captured[32]$_DFFE_PP_",
     "u_cdc.u_decision_count.captured[33]$_DFFE_PP_",
     "u_cdc.u_decision_count.captured[34]$_DFFE_PP_",
@@ -93,6 +155,9 @@ except = [
     "u_cdc.u_decision_count.destination_value[45]$_SDFFE_PP0P_",
     "u_cdc.u_decision_count.destination_value[46]$_SDFFE_PP0P_",
     "u_cdc.u_decision_count.destination_value[47]$_SDFFE_PP0P_",
+    "u_ref_builder.copy_made$_SDFFE_PP0P_",
+    "u_ref_builder.finish_waiting$_SDFFE_PP0P_",
+    "u_ref_builder.row_end$_DFF_P_",
     "u_sequencer.cu_interval[0]$_SDFFE_PP0P_",
     "u_sequencer.cu_interval[10]$_SDFFE_PP0P_",
     "u_sequencer.cu_interval[11]$_SDFFE_PP0P_",
@@ -127,7 +192,7 @@ except = [
     "u_sequencer.cu_interval_max[9]$_SDFFE_PP0P_",
     "u_sequencer.cu_interval_open$_SDFFE_PP0P_",
 ]
-reason = "the first functional ECO rebuilds the read mux of 17 APB registers, whose old gates that nothing else reads are swept, and adds 65 flops on leaves of the existing clock tree; every other cell, pin and grid shape of release 1.2 stays"
+reason = "the first functional ECO rebuilds the read mux of 17 APB registers and the copy control of the reference builder, whose old gates that nothing else reads are swept, and adds 68 flops on leaves of the existing clock tree; every other cell, pin and grid shape of release 1.2 stays"
 
 # Own targets of the ECO, derived in the plan (First functional ECO)
 [[goal]]
