@@ -137,13 +137,16 @@ $(FLOW)/final/lira.odb: $(SUMS)/final.sum | $(FLOW)/eco.odb
 # like the release, the cones that changed are copied into the release's
 # routed database, and the stages below place and route only what changed.
 # ECO_CASES names the case folders that the bench patch adds under
-# tests/cases, for the copy's design.json.
+# tests/cases, and ECO_PLUSARGS what the patched bench needs added to the run
+# ECO_RUN, for the copy's design.json.
 ECO := $(BUILD)/eco1
 ECO_SUMS := $(ECO)/sums
 ECO_FINAL := $(ECO)/final
 ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_TB_PATCH ?= eco/tb.patch
-ECO_CASES ?=
+ECO_CASES ?= narrow
+ECO_RUN ?= +test=noise
+ECO_PLUSARGS ?= +narrow=$(ECO)/tests/cases/narrow
 ECO_PREFIX := eco1_
 ECO_NETLIST := $(ECO)/synth/lira.synth.v
 ECO_RTL = $(ECO)/rtl/lira_pkg.sv $(filter-out $(ECO)/rtl/lira_pkg.sv,$(sort $(wildcard $(ECO)/rtl/*.sv)))
@@ -183,9 +186,10 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_RTL_PATCH) $(ECO_TB_PATCH):
 	@echo "eco: $@ is missing"; exit 1
 
-$(ECO_SUMS)/sources.sum: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL) $(wildcard tb/*) design.json scripts/eco_design.py FORCE
+$(ECO_SUMS)/sources.sum: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(RTL) $(wildcard tb/*) tests/cases/README.rst design.json \
+		scripts/eco_design.py FORCE
 	@mkdir -p $(dir $@)
-	@{ cat $(filter-out FORCE,$^); echo "$(ECO_CASES)"; } | sha256sum > $@.new
+	@{ cat $(filter-out FORCE,$^); echo "$(ECO_CASES)"; echo "$(ECO_RUN) $(ECO_PLUSARGS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The RTL patch may touch rtl/ alone, the bench patch tb/ and tests/cases/,
@@ -194,11 +198,14 @@ $(ECO)/design.json: $(ECO_SUMS)/sources.sum
 	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests
 	mkdir -p $(ECO)
 	cp -r rtl tb $(ECO)/
+	mkdir -p $(ECO)/tests/cases
+	cp tests/cases/README.rst $(ECO)/tests/cases/
 	@if grep -h "^+++ " $(ECO_RTL_PATCH) | grep -v "^+++ b/rtl/"; then echo "eco: $(ECO_RTL_PATCH) reaches outside rtl/"; exit 1; fi
 	@if grep -h "^+++ " $(ECO_TB_PATCH) | grep -v "^+++ b/tb/\|^+++ b/tests/cases/"; then echo "eco: $(ECO_TB_PATCH) reaches outside tb/ and tests/cases/"; exit 1; fi
 	patch -d $(ECO) -p1 --batch --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_RTL_PATCH)
 	patch -d $(ECO) -p1 --batch --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_TB_PATCH)
-	$(PYTHON) scripts/eco_design.py --design design.json --copy $(ECO) --cases "$(ECO_CASES)" --out $@
+	$(PYTHON) scripts/eco_design.py --design design.json --copy $(ECO) --cases "$(ECO_CASES)" \
+		--extend "$(ECO_RUN)" "$(ECO_PLUSARGS)" --out $@
 
 # Synthesis follows the RTL and its patch alone, so a change of the bench
 # patch starts no new synthesis.
@@ -608,11 +615,17 @@ signoff: views pictures eco
 # Continuous integration
 # The function checks and the layout checks run side by side.
 
-model-check:
+# The cases of the bench patch are compared with the patched copy, which
+# carries them without their debug files.
+model-check: eco-sources
 	python3 model/test_model.py
 	python3 model/workload.py --out $(BUILD)/cases > $(BUILD)/cases.log
 	diff -r -q -x floorplan_bad -x scan_bad -x reset_x_bad -x targets_bad -x worst_paths_bad -x views -x views_bad \
 		-x frozen_except_bad tests/cases $(BUILD)/cases
+	for name in $(ECO_CASES); do \
+		python3 model/workload.py --only $$name --out $(BUILD)/eco_cases >> $(BUILD)/cases.log || exit 1; \
+		diff -r -q -x 'detail_*.txt' $(ECO)/tests/cases/$$name $(BUILD)/eco_cases/$$name || exit 1; \
+	done
 
 ci-function: model-check reset-x-rtl
 	signoff run signoff/lira.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci

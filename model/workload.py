@@ -1406,6 +1406,49 @@ def restart_resets_case(lanes):
     return case
 
 
+def narrow_case(lanes):
+    case = Case("narrow", "64 and 128 wide, worst-case CUs at each row start",
+                "Two pictures of three full CTU rows, 64x192 in segment 0 (SLICE_QP 30) and 128x192 in"
+                " segment 1 (SLICE_QP 37), so every CTU holds 64 CUs and every CU interval is held to the"
+                " 400-cycle limit. CTUs are sent in raster order with the availability bits that raster order"
+                " gives, the first with init and the rest with continue, and every candidate word has count"
+                " LANES. The samples are flat except the CUs at z-index 0 and 60 to 62 of every CTU, which"
+                " hold uniform random samples in all three components. Each CTU row thus starts with a"
+                " worst-case CU right after the slow last CUs of the row above. The plain run of the"
+                " generator leaves this case out, and --only narrow writes it. The testbench patch carries the"
+                " case without detail_0.txt and detail_1.txt, which the bench does not read.", lanes)
+    random = Random(0x4E415252)
+    choose = presearch(random, lanes, count_weights=(100,))
+    noisy = (0, 60, 61, 62)
+    flat = to_ycbcr(96, 140, 200)
+
+    def labels(ctu_x, ctu_y, z_index):
+        return NOISE if z_index in noisy else FLAT
+
+    for slice_qp, width in ((30, 64), (37, 128)):
+        case.begin_segment(slice_qp, width, 192)
+        for ctu_y in range(3):
+            for ctu_x in range(width // 64):
+                planes = [[flat[c]] * 4096 for c in range(3)]
+                for z_index in noisy:
+                    local_x, local_y = model.CU_ORIGIN[z_index]
+                    for c in range(3):
+                        for y in range(8):
+                            row = (local_y + y) * 64 + local_x
+                            planes[c][row:row + 8] = [random.below(256) for _ in range(8)]
+                avail = slice_avail(case.picture, ctu_x, ctu_y, (0, 0))
+                require(avail == case.availability(ctu_x, ctu_y),
+                        f"CTU ({ctu_x},{ctu_y}) of the {width}-sample picture: raster order gives avail {avail:x},"
+                        f" the block holds {case.availability(ctu_x, ctu_y):x}")
+                command = model.COMMAND_INIT if (ctu_x, ctu_y) == (0, 0) else model.COMMAND_CONTINUE
+                results = case.add_ctu(ctu_x, ctu_y, planes, choose, command=command, avail=avail, labels=labels)
+                require(len(results) == 64, f"CTU ({ctu_x},{ctu_y}) of the {width}-sample picture is not full")
+    require(all(model.decode_candidate(word)["count"] == lanes for segment in case.segments
+                for word in segment.candidates), "narrow case has a candidate word with fewer than LANES")
+    case.summary = bins_summary([entry for segment in case.segments for entry in segment.results])
+    return case
+
+
 def decode_avail(word):
     return model.decode_candidate(word)["avail"]
 
@@ -1425,6 +1468,11 @@ CASES = {
     "stalls": stalls_case,
     "restart": restart_case,
     "restart_resets": restart_resets_case,
+}
+
+# Written only by --only NAME, since the plain run must give the release's cases
+ON_REQUEST = {
+    "narrow": narrow_case,
 }
 
 README = """Test cases
@@ -1509,7 +1557,7 @@ def write_readme(out, cases):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the LIRA test cases")
     parser.add_argument("--out", default=CASES_DIR)
-    parser.add_argument("--only", choices=sorted(CASES))
+    parser.add_argument("--only", choices=sorted({**CASES, **ON_REQUEST}))
     parser.add_argument("--lanes", type=int, default=model.LANES)
     arguments = parser.parse_args(argv)
 
@@ -1518,7 +1566,7 @@ def main(argv=None):
     cases = []
     for name in names:
         case_started = time.time()
-        case = CASES[name](arguments.lanes)
+        case = {**CASES, **ON_REQUEST}[name](arguments.lanes)
         case.write(os.path.join(arguments.out, name))
         cases.append(case)
         cus = sum(len(segment.decisions) for segment in case.segments)
