@@ -14,21 +14,20 @@ set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
 
-# mean arrival of each clock
+# arrival at the reference register of each clock
 # The constraints count every port budget from the register nearest the mean,
 # whose early and late arrivals differ by the 5% derates. Sign-off times with
-# both, so the view keeps both, centred on the mean.
+# both, so the view keeps both. They are that register's own, not the mean's,
+# because the nearest register can lie a fraction of a ps from the mean.
 set arrivals {}
 foreach {clock edge} {clk core_edge pclk apb_edge} {
     set mean [mean_clock_arrival $clock]
     set pin [get_pins [lindex [set ::$edge] end]]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    set spread [expr {($late - $early) / 2}]
-    dict set arrivals $clock [list $mean [expr {$mean - $spread}] [expr {$mean + $spread}]]
+    dict set arrivals $clock [list $mean $early $late]
     puts [format "sdc view: %s %s %s mean %.2f ps, early %.2f ps, late %.2f ps, reference %s at %.3f ps from the mean" \
-        $mode $corner $clock $mean [expr {$mean - $spread}] [expr {$mean + $spread}] \
-        [get_full_name $pin] [expr {($early + $late) / 2 - $mean}]]
+        $mode $corner $clock $mean $early $late [get_full_name $pin] [expr {($early + $late) / 2 - $mean}]]
 }
 
 # Translation
@@ -126,7 +125,8 @@ lappend lines "# count from an ideal edge at each clock pin and hold the clock's
 lappend lines "# at the block's registers:"
 dict for {clock values} $arrivals {
     lassign $values mean early late
-    lappend lines [format "#   %s mean insertion %.2f ps, %.2f ps early and %.2f ps late" $clock $mean $early $late]
+    lappend lines [format "#   %s mean insertion %.2f ps, register nearest it %.2f ps early and %.2f ps late" \
+        $clock $mean $early $late]
 }
 lappend lines "# Input delays add the late arrival to -max and the early one to -min, and"
 lappend lines "# output delays take the early one off -max and the late one off -min."
