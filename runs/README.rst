@@ -35,6 +35,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``23_eco1_ports``               3      ECO, sign-off     +46.2     0         +7.0  --        0    187,641  29,524
 ``24_eco1_reset_gates``         3      ECO, sign-off     +46.2     0         +6.0  --        0    187,629  29,523
 ``25_release_1_3``              3      ECO, sign-off     +46.2     0         +6.0  --        0    187,629  29,523
+``26_eco1_right_edge_copy``     3      ECO, targets      +46.2     0         +7.3  --        0    187,789  29,539
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -56,7 +57,9 @@ gates in place and passed the part of sign-off that it ran. Run 25 is the
 release run of 1.3: it rebuilt release 1.2's database from a clean checkout,
 repeating run 21 exactly (overflow 3), built the ECO on it, repeating run 24,
 and ended with SIGNOFF PASS at both levels; its row gives the ECO's
-database. The mutant tests of the review
+database. Run 26 added the right-edge copy of the reference builder to the
+ECO and rebuilt it on the same database; it passed the project's checks and
+the part of sign-off that it ran. The mutant tests of the review
 case are recorded in ``13_mutant_tests.rst``. Run 19 was a trial that stopped
 after the global route and its repair, whose timing it gives, and was
 dropped. Run 20 took the change of the SRAM clock gates to GDS and ran the
