@@ -642,32 +642,33 @@ A CTU component is 64 rows of four beats, 256 words, so the source writer
 only counts beats. Beat k of a CTU goes to component k / 256 at address k mod
 256.
 
-Each component's line buffer is written with row 63 of a CTU after the
-residual generator's reader has read the CTU's last CU, and before the bank is
-released, and as a whole by a reload (see Reload). CTUs in the bottom row are not copied. The copy replaces word 4n + 3
-under CTU n, and with it the sample at x = 64n + 63 that CTU n + 1 still needs
-as its above-left reference. The copy therefore saves that one sample per
-component in a register first and rewrites that word last.
+Each component's line buffer is written with row 63 of a CTU before the
+bank is released, and as a whole by a reload (see Reload). CTUs in the bottom
+row are not copied. The copy replaces word 4n + 3 under CTU n, and with it
+the sample at x = 64n + 63 that CTU n + 1 still needs as its above-left
+reference. The copy therefore saves that one sample per component in a
+register first and rewrites that word last.
 
 A CTU that lies right below or below-left of the CTU sent just before it
 (the same ``ctu_x`` or one less, after a CTU outside the bottom row) reads in
 its top row the words that the earlier CTU's copy writes, so the lane readers
 take none of its CUs until that copy is made. In raster order this happens
 only at the start of a row in a picture one or two CTUs wide, where the CTU
-before is the last of its row. Such a CTU is therefore copied as soon as the
-residual reader has read one of its CUs at z = 21 or later. Every CU of a
-CTU's top row lies at z = 21 or below, so both readers are past every read of
-the old words by then, and no CTU to the right still needs the old corner.
-The next row's first CU then overlaps the tail of the CTU above it, as any
-other CU does. For example, in a picture 64 samples wide the lane readers
-can start CTU (0, 1) once the residual reader has finished 58 of the 64 CUs of
-CTU (0, 0), and the copy was made after the 22nd. The CTU is done, and its bank released, after its last residual
-read, with no second copy.
+before is the last of its row. The last CTU of every row is therefore copied
+as soon as the residual reader has read one of its CUs at z = 21 or later.
+Every CU of a CTU's top row lies at z = 21 or below, so both readers are past
+every read of the old words by then, and no CTU to the right needs the old
+corner. The next row's first CU then overlaps the tail of the CTU above it,
+as any other CU does. For example, in a picture 64 samples wide the lane
+readers can start CTU (0, 1) once the residual reader has finished 58 of the
+64 CUs of CTU (0, 0), and the copy was made after the 22nd. The CTU is done,
+and its bank released, after its last residual read.
 
-Every other CTU is copied after its last residual read, because the CTU to
-its right may take its above-left corner straight from word 4n + 3: its lane
-readers can reach its first CU while the CTU before it still has up to six
-CUs to read, and they then read the word before the copy has rewritten it.
+Every other CTU is copied after the residual reader has read its last CU,
+because the CTU to its right may take its above-left corner straight from
+word 4n + 3. Its lane readers can reach their first CU while the CTU before
+still has up to six CUs to read, and they then read the word before the copy
+has rewritten it.
 
 The set is spread over K0 to K3, a quarter in each (see Context set), so every
 macro takes part in every save and restore. The upper 142 bits of each word
@@ -1332,9 +1333,11 @@ The ECO has its own build folder and sign-off level, ``lira_eco1``, with the
 block's limits.
 
 #. make builds release 1.2's routed database from the frozen scripts.
-#. make copies ``rtl/`` and ``tb/``, applies the RTL patch and the testbench
-   patch from ``eco/`` to the copies, and synthesizes the patched RTL with
-   the release's synthesis script and constraints.
+#. make copies ``rtl/``, ``tb/`` and the case table, applies the RTL patch
+   and the testbench patch from ``eco/`` to the copies, and synthesizes the
+   patched RTL with the release's synthesis script and constraints. The
+   testbench patch adds the case ``narrow``, which the noise run takes after
+   its own case.
 #. The cone step compares the two synthesized netlists endpoint by
    endpoint (register, clock gate and macro inputs, and output ports). The
    comparison is by function, not by structure: synthesis of the patched
