@@ -266,7 +266,7 @@ lengths, and which chain is on ``pclk``, come with the netlist.
 Revision 1
 ----------
 
-Release 1.3 is release 1.2 with one functional ECO made on its routed
+Release 1.4 is release 1.2 with one functional ECO made on its routed
 database. It adds the read-only register ``CU_INTERVAL_MAX`` at 0x028, the
 largest CU interval since ENABLE last rose, and ``ID[15:12]`` reads 1 where
 release 1.2 reads 0. The interface document (CU interval register) gives the
@@ -275,28 +275,37 @@ what it does at each reset and at a restart. In release 1.2 an access to
 0x028 returns ``pslverr``, so software tells the two apart by the revision
 field.
 
+The ECO also copies the last CTU of each row into the line buffer as soon as
+its top row has been read, rather than after its last CU. In pictures one or
+two CTUs wide (up to 128 samples) the first CU of a row then no longer waits
+for the whole CTU above it, and every CU interval stays within 400 cycles.
+Residual words and decisions are the same, bit for bit, and only their
+timing changes. Release 1.3 carried the register alone and reads the same
+revision, so the two can only be told apart by the CU intervals of such
+pictures.
+
 Nothing else changes for the encoder core. The ports, pin shapes and their
 order, the outline, the clock pins, the macros and the M8 and M9 grid are
 those of release 1.2, and the sign-off configuration of the ECO holds them to
-it. The ECO adds 65 flops, 49 on ``clk`` and 16 on ``pclk``. They join
-existing scan chains, chain 0 (now 2,430 flops) and the ``pclk`` chain 15
+it. The ECO adds 68 flops, 52 on ``clk`` and 16 on ``pclk``. They join
+existing scan chains, chain 0 (now 2,433 flops) and the ``pclk`` chain 15
 (now 155), so those two chains are longer than in release 1.2. The 16 chains
 and their ports stay as they were.
 
-The hand-off views of release 1.3 are written from the ECO's database into
+The hand-off views of release 1.4 are written from the ECO's database into
 ``build/eco1/views``. The new flops hang on leaves of the existing clock
 tree, so the clock figures move a little. The mean insertion delays, by which
 the core clocks its registers at the ports, change by at most 1.1 ps. The
-latest arrival and the skew grow by 8 to 10 ps, because the latest register
-is now a new sequencer flop at the end of a leaf wire. Release 1.3's figures,
-from the release run (run 25), are:
+latest arrival and the skew grow by 10 to 13 ps, because the latest register
+is now a new sequencer flop at the end of a leaf wire. Release 1.4's figures,
+from the release run (run 27), are:
 
 =======  ==========================  ==========================  ===============  ===========
 Corner   ``clk`` mean insertion      ``pclk`` mean insertion     ``clk`` latest   ``clk`` skew
 =======  ==========================  ==========================  ===============  ===========
-slow     273.1 ps                    118.6 ps                    326.3 ps         54.3 ps
-typical  213.3 ps                    96.9 ps                     256.0 ps         45.5 ps
-fast     182.1 ps                    85.8 ps                     219.3 ps         41.4 ps
+slow     273.1 ps                    118.6 ps                    328.9 ps         56.9 ps
+typical  213.4 ps                    96.9 ps                     258.7 ps         48.2 ps
+fast     182.1 ps                    85.9 ps                     222.6 ps         44.7 ps
 =======  ==========================  ==========================  ===============  ===========
 
 Hand-off views
