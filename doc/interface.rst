@@ -90,7 +90,9 @@ encoder core keeps ``ctu_x`` below 60, because entries 60 to 63 are not CTU
 checkpoints and a save to entry 63 would overwrite the init set.
 
 The CTU availability bits say which neighbouring CTUs are in the same slice
-and already coded. A bit for a CTU outside the picture is ignored. Samples and modes are also unavailable outside the
+and already coded. A bit for a CTU left or right of the picture is ignored.
+LIRA is not told the CTU row, so in the top CTU row the encoder core sends
+bits 60 to 62 as 0. Samples and modes are also unavailable outside the
 picture, which is set by ``PIC_WIDTH`` and ``PIC_HEIGHT``. In the bottom CTU
 row a CTU holds ``PIC_HEIGHT`` mod 64 lines (64 when that is 0), and its last
 CU is the last one inside the picture, z-index 55 at 2160 lines.
@@ -101,8 +103,9 @@ which holds the init set built from ``SLICE_QP`` when the block was enabled.
 Restore (2) and reload (3) take entry ``entry``, so a reload with entry 63
 starts from the init set. After the last CU of every CTU the committed set is
 written to entry ``ctu_x``, before the ``dec_`` transfer of that last CU. A
-restore or reload of an entry in the CU right after that entry was written
-returns the newly written set. The first CU after enable starts from the init
+disable or reset that cuts that CU leaves the entry with its old set or the
+new one. A restore or reload of an entry in the CU right after that entry was
+written returns the newly written set. The first CU after enable starts from the init
 set when its command is continue, and from its command's set otherwise.
 Entries 0 to 59 keep their contents through a disable and through either
 reset, and an entry that has not been written since power-up holds an
@@ -180,7 +183,8 @@ Beat             Content
 
 The encoder core sends A = ceil(``PIC_WIDTH`` / 16), so that the reload
 reaches the right edge of the picture. LIRA takes exactly 13 + 3A beats
-whatever A is, and drops line-buffer beats with k of 240 or more. Samples and
+whatever A is, and drops line-buffer beats with k of 240 or more. Line-buffer
+words from A on keep their contents. Samples and
 modes that lie outside the picture, or that the availability bits mark
 unavailable, are sent with any value and are not used. A header mode above
 34 is taken as DC (1) and raises no error. A reload in the bottom CTU row is
@@ -286,6 +290,8 @@ Offset   Name                 Type  Fields
                                     enable, in ``clk`` cycles
 =======  ===================  ====  ================================================
 
+Bits outside the fields read 0, and writes to them are ignored.
+
 ``SLICE_QP``, ``PIC_WIDTH`` and ``PIC_HEIGHT`` are configuration. They read
 back as written. The core uses ``SLICE_QP`` up to 51, and the picture size
 must be a non-zero multiple of 8, at most 3840 by 4095. A write to
@@ -304,7 +310,8 @@ reaches ``ERROR`` within 5.
 A write to ``CTRL`` reaches the core within 3 ``clk`` cycles.
 
 ``STATUS.BUSY`` is 1 while a source beat, candidate word, CU, residual word
-or decision is held inside the block. ``CU_COUNT`` keeps its value after
+or decision is held inside the block. ``STATUS.READY`` is 0 while the core is
+disabled or in reset. ``CU_COUNT`` keeps its value after
 ENABLE falls and restarts from 0 at the next enable.
 
 ``irq`` is 1 while any ``ERROR`` bit with its enable set is 1. An error that
@@ -391,10 +398,10 @@ reaches the ``pclk`` side through the core's reset synchronizer and a
 two-stage synchronizer into ``pclk``, so a read that starts 4 ``pclk``
 cycles or more after ``rst_n`` falls returns 0. An access whose setup phase
 falls while ``presetn`` still holds the APB registers in reset waits with
-``pready`` at 0 and then completes with the value and the error that the
-register table gives for its address. ``CU_COUNT`` behaves the same
-way at each event, so the pair stays consistent across every row of the
-table.
+``pready`` at 0 and then completes, a write taking effect, with the value and
+the error that the register table gives for its address. ``CU_COUNT``
+behaves the same way at each event, so the pair stays consistent across every
+row of the table.
 
 Errors
 ------
@@ -440,8 +447,10 @@ Transfers at the edges before that complete normally. Each reset must be held fo
 A core reset alone drops all traffic as a disable does, and the APB registers
 keep their values. When it ends, the core sees ENABLE rise again if it is
 set, and rebuilds the init set. An APB reset alone returns the registers to
-their reset values, so ENABLE falls and the core drops its traffic. The two
-ends of every crossing are reset by either reset: status, error events and
-the count snapshot in flight at a reset are dropped, and neither side reports
-an event that the other did not send. After a core reset alone, ``STATUS``
-and ``CU_COUNT`` read 0 until the core reports again.
+their reset values, so ENABLE falls and the core drops its traffic. The core
+ports close within 6 ``clk`` cycles of the second ``pclk`` rise after
+``presetn`` falls. The two ends of every crossing are reset by either reset:
+status, error events and the count snapshot in flight at a reset are
+dropped, and neither side reports an event that the other did not send. After
+a core reset alone, ``STATUS`` and ``CU_COUNT`` read 0 until the core reports
+again.

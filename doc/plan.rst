@@ -483,7 +483,10 @@ of a CTU with a reload (see Reload), and the one that ends at the first CU of
 a CTU that follows a CTU with fewer than 16 CUs inside the picture, such as
 the last CTU of a row in a picture whose width is not a multiple of 64, since
 so short a CTU cannot hide the next CTU's 768 source beats.
-The testbench prints two figures.
+The workload is the testbench's workload case: CTUs 0 to 3 of CTU rows 0 and
+1 of a 3840 x 2160 picture at QP 32, 512 CUs of flat fills and gradients,
+text, sharp-edged graphics and at least 15% camera-like noise. The testbench
+prints two figures.
 
 =====================================  ==========================  =========
 Figure                                 Run                         Limit
@@ -733,9 +736,10 @@ Crossings
    * - ``STATUS`` bits
      - to ``pclk``
      - two-stage level synchronizer for each bit
-   * - five error events
+   * - four error events (COUNT, MODE, ORDER, COMMAND)
      - to ``pclk``
-     - toggle synchronizer for each event
+     - toggle synchronizer for each event. CONFIG is raised on the ``pclk``
+       side and does not cross.
    * - ``CU_COUNT``, and ``CU_INTERVAL_MAX`` from the first ECO on
      - to ``pclk``
      - snapshot by request and acknowledge, requested from the ``pclk`` side
