@@ -36,6 +36,7 @@ Run                             LANES  Stage reached     WNS (ps)  TNS (ps)  Hol
 ``24_eco1_reset_gates``         3      ECO, sign-off     +46.2     0         +6.0  --        0    187,629  29,523
 ``25_release_1_3``              3      ECO, sign-off     +46.2     0         +6.0  --        0    187,629  29,523
 ``26_eco1_right_edge_copy``     3      ECO, targets      +46.2     0         +7.3  --        0    187,789  29,539
+``27_release_1_4``              3      ECO, sign-off     +46.2     0         +7.3  --        0    187,789  29,539
 ==============================  =====  ================  ========  ========  ====  ========  ===  =======  ==========
 
 Cells and area are those of the placed or routed design (scan flops, lockup
@@ -48,7 +49,7 @@ reload change, lost its sign-off report when the machine ran out of memory,
 so it recorded nothing. Run 17 is the first to end with SIGNOFF PASS. Run 18
 passed as well with denser straps over the register files, and so did run
 21, the release run of the SRAM clock gates. ``signoff.csv`` holds the
-figures that run 25 recorded for the block (``lira``) and for the first
+figures that run 27 recorded for the block (``lira``) and for the first
 functional ECO (``lira_eco1``), against which later runs are held. Run 22 is the ECO's first run on release 1.2's database; its
 routing step is incremental, so it has no overflow of its own, and it failed
 one sign-off item, an input port read without its buffer. Run 23 cleared it
@@ -59,7 +60,9 @@ repeating run 21 exactly (overflow 3), built the ECO on it, repeating run 24,
 and ended with SIGNOFF PASS at both levels; its row gives the ECO's
 database. Run 26 added the right-edge copy of the reference builder to the
 ECO and rebuilt it on the same database; it passed the project's checks and
-the part of sign-off that it ran. The mutant tests of the review
+the part of sign-off that it ran. Run 27 is the release run of 1.4: it
+repeated run 21 and run 26 from a clean checkout and ended with SIGNOFF PASS
+at both levels. The mutant tests of the review
 case are recorded in ``13_mutant_tests.rst``. Run 19 was a trial that stopped
 after the global route and its repair, whose timing it gives, and was
 dropped. Run 20 took the change of the SRAM clock gates to GDS and ran the

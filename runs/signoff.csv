@@ -22,16 +22,16 @@ lira_eco1,bench_cu_interval_mean,157
 lira_eco1,bench_cycles,82218
 lira_eco1,bench_reload_latency_max,69
 lira_eco1,bench_residual_latency_max,127
-lira_eco1,cell_area_um2,29523.3
+lira_eco1,cell_area_um2,29538.8
 lira_eco1,core_area_um2,85080.7
 lira_eco1,die_area_um2,87728.4
 lira_eco1,excepted_endpoints,332
 lira_eco1,exceptions,15
-lira_eco1,hold_slack_ns,0.005957
+lira_eco1,hold_slack_ns,0.00714
 lira_eco1,max_delays_ns,1.1
 lira_eco1,period_ns,1.122
-lira_eco1,power_mw,117.291
+lira_eco1,power_mw,117.3
 lira_eco1,setup_slack_ns,0.057239
-lira_eco1,synth_cells,171916
-lira_eco1,timed_endpoints,149197
-lira_eco1,wire_length_um,1.67874e+06
+lira_eco1,synth_cells,170501
+lira_eco1,timed_endpoints,149209
+lira_eco1,wire_length_um,1.68204e+06

@@ -13,9 +13,9 @@ clock, an APB port on its own 100 MHz clock, and 15 SRAM macros. `LANES` is 3.
 ![Routed layout](doc/layout.png)
 
 The routed design of release 1.2 (commit `0297b67`, run 21, drawn the same
-by run 25): the line buffer and both source banks along the north edge, the
+by runs 25 and 27): the line buffer and both source banks along the north edge, the
 checkpoint stack at the north-east corner, the output FIFO above the
-residual pins, and every data port on the south edge. Release 1.3 adds 383
+residual pins, and every data port on the south edge. Release 1.4 adds 605
 cells to this database and moves none, which the picture does not show at
 this scale. `doc/placement_units.png` shows the same database with its cells
 coloured by unit. Both pictures are redrawn by every `make signoff`.
@@ -27,27 +27,31 @@ A release is named by its commit. `git checkout <commit>` followed by
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.4 | `0a31907` | 27 (`runs/27_release_1_4.rst`; the change built in run 26) | **SIGNOFF PASS** at `lira` and at `lira_eco1` | the first functional ECO now also copies the last CTU of each row into the line buffer once its top row is read, so that no CU interval exceeds 400 cycles in pictures one or two CTUs wide |
 | 1.3 | `0e3a8b8` | 25 (`runs/25_release_1_3.rst`; the ECO built in runs 22 to 24) | **SIGNOFF PASS** at `lira` and at `lira_eco1` | the first functional ECO on release 1.2's database: `CU_INTERVAL_MAX` at 0x028 and ID revision 1 |
 | 1.2 | `0297b67` | 21 (`runs/21_release.rst`) | **SIGNOFF PASS** | a clock gate at each SRAM clock pin, which took the workload power from 155.0 to 117.3 mW; SDC views that read without the sign-off procedures; the pictures redrawn by the sign-off run |
 | 1.1 | `28b7eae` | 18 (`runs/18_regfile_grid.rst`) | **SIGNOFF PASS** | denser power straps over the register files (VDD drop 2.26% to 1.83%); a restart case with a reload of A = 255 |
 | 1.0 | `3852212` | 14 (`runs/14_release.rst`) | not signed off | the dirty-region restart (command 3 and its reload); the run failed the slew at 102 scan-enable pins and lost its report when the machine ran out of memory |
 
-Releases 1.2 and 1.3 each ran `make signoff THREADS=8 SIGNOFF_RUN_CORES=10
+Releases 1.2 to 1.4 each ran `make signoff THREADS=8 SIGNOFF_RUN_CORES=10
 SIGNOFF_FLAGS=--record` on a clean checkout of their commit with the locked
-limits beside it. Release 1.3's run rebuilt release 1.2's database to GDS
+limits beside it. Release 1.4's run rebuilt release 1.2's database to GDS
 from the frozen RTL and scripts, repeating run 21 exactly, then built the
 ECO on it (`make eco`). It passed the project's own checks (scan shift,
 four-state reset, floorplan, targets, views) on both databases and ended
-with `SIGNOFF PASS lira` and `SIGNOFF PASS lira_eco1`. Release 1.3's hand-off
+with `SIGNOFF PASS lira` and `SIGNOFF PASS lira_eco1`. Release 1.4's hand-off
 views come from the ECO's database (`build/eco1/views`), and release 1.2's
-from the block's (`build/views`). Release 1.2 stays buildable from its own
-commit.
+from the block's (`build/views`). Releases 1.2 and 1.3 stay buildable from
+their own commits. The ECO of release 1.4 is built by the same scripts and
+patches as that of release 1.3, with the right-edge copy added to the RTL
+patch and the narrow case to the testbench patch, so no script or patch of
+an earlier ECO is left unused.
 
 ## Targets and results
 
 The table below gives release 1.2's database, as run 21 on commit `0297b67`
-measured it; run 25 on commit `0e3a8b8` rebuilt that database and measured
-the same figures. The ECO's database, which is release 1.3, follows in the
+measured it. Run 27 on commit `0a31907` rebuilt that database and measured
+the same figures. The ECO's database, which is release 1.4, follows in the
 next table. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV unless stated. Every figure through an SRAM,
 the power and the IR drop rest on the SRAMs' typical-only views and stated
@@ -80,53 +84,54 @@ power, and are estimates.
 | DRC | no class beyond a stock block's | none beyond (184 of 920 windows) | `signoff` drc |
 | LVS, equivalence, crossings, structure, grid, macros, routing | pass | pass | `signoff` |
 | Clocks, constraints' audits, exceptions | pass | pass, 15 exceptions each with its reason | `signoff` |
-| Hand-off views | LEF pins and order, timing models and SDC views against the block | pass, models within 3.4 ps and SDC views within 0.007 ps of the block | `make check-views` |
+| Hand-off views | LEF pins and order, timing models and SDC views against the block | pass, models within 3.4 ps and SDC views within 0.005 ps of the block (run 27) | `make check-views` |
 | Global routing | no overflow before detailed routing | **3 tracks** over derated capacity at the first route, 3 after repair, all with free tracks (open) | route stage |
 | Size | 167,000 cells planned, 334,000 in the limits (twice the plan), at most 501,000 in the check | 169,950, buffers and ties aside | `signoff` size |
 | Die area (goal) | at most 87,730 um2 | 87,728 um2 | `signoff` goals |
 | Full sign-off, both modes and corners | SIGNOFF PASS | **SIGNOFF PASS** | runs 21 and 25 |
 
-Release 1.3 is the ECO's database (`lira_eco1`). Its own targets are
+Release 1.4 is the ECO's database (`lira_eco1`). Its own targets are
 derived in `doc/plan.rst` (First functional ECO), and every other limit is
-that of the block. Its figures are from run 25 on commit `0e3a8b8`:
+that of the block. Its figures are from run 27 on commit `0a31907`:
 
-| ECO target | Limit | Run 25 | Check |
+| ECO target | Limit | Run 27 | Check |
 |---|---|---|---|
-| Cells added | at most 700 | 383 (65 flops, 318 gates, no hold buffer) | `signoff` frozen and goals |
-| Cells moved | 0 | 0 (46 removed, none resized) | `signoff` frozen and goals |
-| Nets rerouted | at most 1,500 | 711 | `signoff` frozen and goals |
-| Ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but for the 46 swept gates and 65 new flops | unchanged | `signoff` frozen |
+| Cells added | at most 700 | 605 (68 flops, 537 gates, no hold buffer) | `signoff` frozen and goals |
+| Cells moved | 0 | 0 (108 removed, none resized) | `signoff` frozen and goals |
+| Nets rerouted | at most 1,500 | 1,109 | `signoff` frozen and goals |
+| Ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but for the 108 swept gates and 68 new flops | unchanged | `signoff` frozen |
 | Power, workload, typical corner | at most 124 mW | 117.3 mW | `signoff` power and goals |
-| Setup, slow corner; hold at every corner | not negative | +57.2 ps in func, +877.9 ps in shift; hold +6.0 ps (fast), +13.0 ps (typical), +22.4 ps (slow) | `signoff` slack |
-| Slew; clock slew | 320 ps; 60 ps | 286.8 ps at a copied gate; 39.6 ps at a new flop | `signoff` electrical and clocks |
-| Skew; insertion delay | 80 ps; at most 350 ps | 54.3 ps and 326.3 ps slow, 41.4 ps and 219.3 ps fast | `make check-targets` |
-| SRAM clock pins ahead; SRAM clock edge | 30 to 40 ps; at most 60 ps | 30.1 to 38.2 ps; 31.5 ps slow, 16.6 ps fast | `make check-targets` |
+| Setup, slow corner; hold at every corner | not negative | +57.2 ps in func, +881.0 ps in shift; hold +7.1 ps (fast), +13.8 ps (typical), +23.4 ps (slow) | `signoff` slack |
+| Slew; clock slew | 320 ps; 60 ps | 292.1 ps at a new flop's scan enable; 45.2 ps at a new flop | `signoff` electrical and clocks |
+| Skew; insertion delay | 80 ps; at most 350 ps | 56.9 ps and 328.9 ps slow, 44.7 ps and 222.6 ps fast | `make check-targets` |
+| SRAM clock pins ahead; SRAM clock edge | 30 to 40 ps; at most 60 ps | 30.1 to 38.6 ps; 31.5 ps slow, 16.6 ps fast | `make check-targets` |
 | Hold buffers; SLVT share | under 10% of area; at most 25% | 0.49%; 2.8% | `make check-targets` |
 | Static IR drop | 2.5% per rail | VDD 1.18%, VSS 1.03% | `signoff` ir |
-| Scan; reset; floorplan; hand-off views | as for the block | 16 chains flush (chain 0 2,430 flops, chain 15 155); no control output unknown; pass; LEF pins and order unchanged, models and SDC views match the ECO's database | `make eco-checks` |
+| Mean CU interval, workload | at most 192 cycles | 157.0 | `signoff` bench and goals |
+| Slowest CU | at most 400 cycles | 390 over every run without stalls, in the narrow case (pictures 128 wide); 388 in the workload run | `signoff` bench and goals |
+| Residual latency; dirty-region restart | 180 cycles; 800 cycles | 152 at most over all runs; 69 | `signoff` bench |
+| Scan; reset; floorplan; hand-off views | as for the block | 16 chains flush (chain 0 2,433 flops, chain 15 155); no control output unknown; pass; LEF pins and order unchanged, models within 3.4 ps and SDC views within 0.006 ps of the ECO's database | `make eco-checks` |
 | Equivalence to the patched RTL | proved | proved (`make eco`, and `signoff` equiv) | `make eco`, `signoff` |
-| Function, coverage, mutants | as for the block | bench 16 of 16, gate level 24 of 24; 99.6% lines, 99.4% branches; 97% and 95% | `signoff` |
+| Function, coverage, mutants | as for the block | bench 16 of 16, gate level 24 of 24; 99.6% lines, 99.4% branches; 97% (29 of 30) and 95% (19 of 20) | `signoff` |
 | DRC, LVS, routing, crossings, structure, constraints | pass | pass | `signoff` |
-| Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** | run 25 |
+| Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** | run 27 |
 
 ## Status
 
-Release 1.3 is signed off at both levels. It is the block's first
-functional ECO, made on release 1.2's routed database: the read-only
-register `CU_INTERVAL_MAX` at 0x028 and ID revision 1. Release 1.2 stays
-frozen: its RTL and flow scripts are unchanged and `make` rebuilds its
-database. The change is specified in `doc/interface.rst` (CU interval
-register) and `doc/plan.rst` (First functional ECO), reviewed before its
-patch (`doc/design_review.rst`, E1 to E8), and made by the patches in `eco/`
-on a copy of the RTL and the testbench and by the ECO stages
-`flow/eco1_*.tcl` on release 1.2's routed database, with the sign-off level
-`lira_eco1` (`signoff/lira_eco1.toml`). Runs 22 to 24 built it: run 22
-failed one sign-off item (14 APB inputs read without their input buffer),
-run 23 a slew at one copied reset gate, and run 24 left the reset
-synchronizers' gates in place. Run 25, the release run, passed every
-project check on both databases and ended with SIGNOFF PASS at `lira` and
-at `lira_eco1` (`runs/25_release_1_3.rst`). `doc/integration.rst`
-(Revision 1) gives what changed for the integrator.
+Release 1.4 is signed off at both levels (run 27,
+`runs/27_release_1_4.rst`). It is the block's first functional ECO, made on
+release 1.2's routed database: the read-only register `CU_INTERVAL_MAX` at
+0x028 with ID revision 1, and the early line-buffer copy of the last CTU of
+each row, which keeps every CU interval within 400 cycles in pictures one or
+two CTUs wide. Release 1.2 stays frozen: its RTL and flow scripts are
+unchanged and `make` rebuilds its database. The ECO is specified in
+`doc/interface.rst` (CU interval register) and `doc/plan.rst` (Memories,
+First functional ECO), reviewed before its patches
+(`doc/design_review.rst`, E1 to E12), and made by the patches in `eco/` on a
+copy of the RTL and the testbench and by the ECO stages `flow/eco1_*.tcl` on
+release 1.2's routed database, with the sign-off level `lira_eco1`
+(`signoff/lira_eco1.toml`). `doc/integration.rst` (Revision 1) gives what
+changed for the integrator.
 
 The RTL, the reference model, the testbench, the constraints, the flow to
 GDS, the ECO and the hand-off views are in place, and `make signoff`
@@ -150,15 +155,21 @@ Open, listed in `signoff/pending` with its figure and cause:
 
 Known weaknesses, none of them a sign-off miss:
 
-* Two mutants survive the bench in each level's sample, both argued in
-  `runs/13_mutant_tests.rst`. The bench and its cases are locked, and the
-  ECO's bench patch adds no test for them.
+* Two mutants survive the bench in each level's sample. At `lira` both
+  are argued in `runs/13_mutant_tests.rst`, and so is the bit-counter
+  survivor at `lira_eco1`. The ECO level's other survivor lies in the new
+  wait logic of the reference builder, and by reasoning shows only after a
+  CTU of fewer than 16 CUs (a picture 8 samples wide) with `res_ready` held
+  low across a row change, which no run sends; that test is open
+  (`runs/27_release_1_4.rst`).
+* The narrow case shows the fault that the right-edge copy mends at 458
+  cycles on release 1.3's RTL, short of the 570 cycles that it can reach,
+  and no run sends two pictures back to back in one enable (design review,
+  E10).
 * The ECO's new flops hang on the leaf of their nearest chain neighbour, so
-  the latest clock arrival (326.3 ps) and the skew (54.3 ps) at the slow
-  corner are 7.6 ps above release 1.2's. A choice of leaf by wire length was
+  the latest clock arrival (328.9 ps) and the skew (56.9 ps) at the slow
+  corner are 10.2 ps above release 1.2's. A choice of leaf by wire length was
   not tried.
-* The patched bench's runs take 43 s in all, over the 40 s beyond which the
-  sign-off command notes that its gate-level and mutant runs slow down.
 * CI takes longer than the 20 minutes that it aims at (see below).
 
 The outline (390.96 x 217.62 um of core, 395.28 x 221.94 um of die) is
@@ -194,7 +205,8 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the model and that the committed cases are current, runs the
+It checks the model and that the committed cases, and the case that the
+ECO's testbench patch carries, are current, runs the
 four-state reset check on the RTL (`make reset-x-rtl`), runs
 `signoff run signoff/lira.toml --only lock,design,bench,mutants,coverage`,
 takes the design through synthesis, floorplan, power grid, scan, global and
