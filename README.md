@@ -219,10 +219,10 @@ testbench (`make eco-sources`), runs `signoff run signoff/lira_eco1.toml
 --only lock,design,bench,mutants,coverage` on that copy, synthesizes it
 (`make eco-synth`) and runs the ECO level's `signoff run --early` on that
 netlist. The two levels' function checks, the flow and the ECO level's early
-run go side by side. A dry run on a clean clone with an empty HOME took 28
-minutes on an otherwise idle machine, over the 20 minutes that CI aims at;
-the ECO level's function checks, whose bench build and mutant runs share
-the machine with the block's, are the longest part.
+run go side by side. A dry run of commit `af85a03` on a clean clone with an
+empty HOME took 34 minutes on an otherwise idle machine, over the 20 minutes
+that CI aims at. The ECO level's function checks, whose bench build and
+mutant runs share the machine with the block's, are the longest part.
 
 `make signoff` builds every stage to GDS and the hand-off views (`make
 views`), then runs the scan shift simulation (`make scan-shift`), the
