@@ -535,7 +535,14 @@ counter restart (MPM flag and index or remainder, first contexts)  4
 total                                                              9
 =================================================================  ======
 
-The worst CU then takes 379 + 9 = 388 cycles, 12 under the limit.
+The worst CU then takes 379 + 9 = 388 cycles, 12 under the limit, when the
+next CU is already waiting in the lanes as the broadcast lands. The sequencer
+issues a CU only once its neighbour modes are known, and only the left
+neighbour may be the CU still being decided. A CU right below the CU before
+it therefore goes to the lanes after that CU's decision, and takes up to 399
+cycles. This occurs only in a CTU at the right edge of the picture with an
+odd number of CU columns (z-index 46 after 44 in a picture 88 samples wide,
+or every CU but the first of a CTU in a picture 8 samples wide).
 
 Mean interval
 ~~~~~~~~~~~~~
