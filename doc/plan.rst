@@ -535,14 +535,18 @@ counter restart (MPM flag and index or remainder, first contexts)  4
 total                                                              9
 =================================================================  ======
 
-The worst CU then takes 379 + 9 = 388 cycles, 12 under the limit, when the
-next CU is already waiting in the lanes as the broadcast lands. The sequencer
-issues a CU only once its neighbour modes are known, and only the left
-neighbour may be the CU still being decided. A CU right below the CU before
-it therefore goes to the lanes after that CU's decision, and takes up to 399
-cycles. This occurs only in a CTU at the right edge of the picture with an
-odd number of CU columns (z-index 46 after 44 in a picture 88 samples wide,
-or every CU but the first of a CTU in a picture 8 samples wide).
+The worst CU then takes 379 + 9 = 388 cycles when the next CU is already
+waiting in the lanes as the broadcast lands. A binarizer whose counter was
+stopped takes the next CU only after it has dropped the rest of the stopped
+one. After a CU whose counters stopped in its last few cycles, as when its 8x8
+split wins while 4x4 counters still run, the worst CU therefore takes up to
+390 cycles, 10 under the limit. The sequencer issues a CU only once its
+neighbour modes are known, and only the left neighbour may be the CU still
+being decided. A CU right below the CU before it therefore goes to the lanes
+after that CU's decision, and takes up to 399 cycles. This occurs only in a
+CTU at the right edge of the picture with an odd number of CU columns (z-index
+46 after 44 in a picture 88 samples wide, or every CU but the first of a CTU
+in a picture 8 samples wide).
 
 Mean interval
 ~~~~~~~~~~~~~
